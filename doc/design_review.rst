@@ -1,0 +1,167 @@
+=========================
+Harare-LPM Design Review
+=========================
+
+The plan of Harare-LPM was reviewed against its requirements before design
+work, by working concrete cases through it: floorplan areas and pin counts,
+timing budgets across the boundary and the corners, the clock and power plans,
+and the design's own hazards. Each finding below gives the failing case, its
+severity, the fix made to the plan or the reason for none, and the test or run
+that covers it. Test names are the testbench runs listed in the Harare-LPM
+Specification, section Verification.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - Walks that ended early took a separate fixed path to level 4. A
+       full-depth walk delayed twice, an ended walk delayed once and a walk
+       without conflicts could reach one port's reorder buffer at the same
+       edge. Three writes met two write ports, a result was lost, and the port
+       stalled once its 32 slots filled.
+     - serious
+     - An ended walk keeps its place in its lane and passes each later level
+       beside the banks with its lane's issue slot and credit. Every level and
+       the reorder buffer see at most two walks per lane a cycle.
+     - ``mixed``, and an assertion that a lane never receives more than two
+       walks a cycle
+   * - R2
+     - Four saturated ports on one VRF all read one level-0 array in one
+       bank, which gives one lookup a cycle against 3.5.
+     - serious
+     - No change. The 3.5 figure holds for even placement, the block follows
+       the bank field, and a single-port SRAM reads once a cycle. The limit is
+       stated in the Harare-LPM Interface for the control plane.
+     - ``hotbank``, and ``workload`` with arrays spread over the banks
+   * - R3
+     - ``BANKS`` = 9, the nearest to 80,000 cells if 8 gave 75,000, puts 23
+       macros and 12 channels in one row, about 650 um against a core of
+       about 612 um. ``BANKS`` = 7 as first drawn put every odd bank in one
+       row.
+     - serious
+     - ``BANKS`` is chosen from 6 to 8. At 7 the odd bank alternates between
+       rows by level. Channels of about 15 um hold the SRAM clock drivers and
+       address repeaters at their outer ends.
+     - The floorplan script, which stops when a row does not fit, and the
+       floorplan check of orientation, channels and pin sides
+   * - R4
+     - A reserved-track blockage of 0.096 um falls under the wide-shape
+       spacing of 0.072 um and closes both neighbouring tracks, so no M7 track
+       is left and the 90% trunk share on M6 and M7 cannot be met.
+     - serious
+     - Each blockage is one minimum-width wire, 0.032 um. No block shape on
+       M7 is wider than the minimum, so clock non-default rules go on M6
+       only.
+     - First routed run (M7 use, router DRC) and the reserved-track count,
+       seen to fail on a DEF with a shape on a reserved track
+   * - R5
+     - With a balanced tree of about 408 ps, ``req_ready`` was computed 31 ps
+       short of its 390 ps output budget, and an early clock branch for the
+       port registers was proposed.
+     - rejected
+     - Port budgets count from the mean clock arrival at the registers, so
+       the insertion delay cancels. An early branch would break the 30 ps
+       limit on port register skew. The top balances to the block's
+       insertion delay instead.
+     - Port slack at SS and FF in the first routed sign-off, and the port
+       register skew check
+   * - R6
+     - A stride-8 base with nonzero low bits, in a root pointer or an entry,
+       indexed into another array and returned a wrong next hop with status
+       0.
+     - minor
+     - Such a base gives status 3, root pointers included.
+     - ``table_error`` with a misaligned base at levels 0 and 1
+   * - R7
+     - ``req_ready`` came from a register loaded before reset asserted, so a
+       request could transfer in the first reset cycle and be lost.
+     - minor
+     - ``req_ready`` is the register gated by the synchronised reset.
+     - ``core_reset``, checking that no request transfers while the core is
+       in reset
+   * - R8
+     - After an odd number of table operations, an APB reset alone set the
+       request toggle to 0 and the core wrote the cleared held request to
+       entry 0 of bank 0 at level 0. The mirror case carried out, after a core
+       reset, a write that had been answered with ``pslverr``.
+     - minor
+     - An operation code of 0 means none, so a cleared held request does
+       nothing. The reset rules of the toggles were replaced after the second
+       review (S3, S4).
+     - ``apb_reset`` and ``core_reset``, reading the table back
+   * - R9
+     - The middle of the south edge, where ``clk`` was planned, and about 70%
+       of that edge lie under bottom-row macros. No buffer can sit there, and
+       168 um of M5 gives about 110 ps against the 70 ps limit.
+     - minor
+     - South pins only within the bottom row's channel x ranges, and ``clk``
+       at a central channel with the root buffer at its outer end.
+     - Floorplan check of pin positions, and the electrical check of a
+       buffer at each port
+   * - R10
+     - The plan called 1.5 mW the SRAM's own figure, but the kit's Liberty
+       gives 1.345 pJ on each clock edge, about 3.1 mW per macro at 1.15 GHz,
+       which sign-off uses.
+     - minor
+     - The stricter figure is stated and the grid is sized for it.
+     - Sign-off IR drop
+
+The first review found no deadlock with every queue and reorder buffer full,
+and confirmed the latency of 22 cycles.
+
+Second review
+=============
+
+A second review covered the clock crossing and the table update rules, which
+had been added to the plan after the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - A walk in flight that read a pointer before it was switched can read
+       the old child array after software has reused it for another route,
+       and returns that route's next hop.
+     - serious
+     - A minimum wait of 1 us between the write that frees an array and any
+       write to it, derived in the Harare-LPM Interface, section Freed
+       arrays.
+     - ``freed_array``
+   * - S2
+     - Sign-off extracts M7 with the reserved tracks empty, but the top will
+       fill them, so the coupling on the block's M7 wires is undercounted.
+     - serious
+     - A second extraction with wires on all reserved tracks. It is not yet
+       built.
+     - Open, listed in the sign-off pending list
+   * - S3
+     - A core reset can drop a table write that the APB side then reports as
+       successful.
+     - serious
+     - The answer status is held with the answer toggle. During a core reset
+       the toggle follows the request, and a pending operation is answered
+       as aborted, which gives ``pslverr``.
+     - ``core_reset``
+   * - S4
+     - Toggles that copy each other in reset keep a pulse circulating between
+       the domains, which can falsely complete the next APB read.
+     - serious
+     - The ``pclk`` request toggle resets to a constant with operation code
+       none, and no operation starts until the crossing has been quiet for
+       four ``pclk`` cycles.
+     - ``apb_reset``

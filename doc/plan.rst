@@ -1,0 +1,799 @@
+=========================
+Harare-LPM Specification
+=========================
+
+Design
+======
+
+Harare-LPM is the IPv4 route lookup slice of the edge router's packet
+processor. Four lookup ports each accept one request a cycle, walk a five-level
+multibit trie held in 5 x ``BANKS`` SRAM banks, and return the next-hop index
+in the order the requests arrived. The chip holds four slices, each serving
+four ingress pipelines. The block is closed flat on ASAP7 at end-of-life
+conditions, with the core clock at 869.5 ps (1.15 GHz) at SS, 0.63 V and
+100 C.
+
+The ports, registers, formats and ordering rules are specified in the
+Harare-LPM Interface. This document describes how the block meets them and
+derives its sizes and margins.
+
+The top module is ``harare_lpm``, one flat level, with the parameter
+``BANKS`` (banks per level, 8 planned, 6 to 8 legal). It contains these units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Unit
+     - Count
+     - Function
+   * - ``lpm_port``
+     - 4
+     - Request register, reorder buffer slot, level-0 credits, ``req_ready``
+   * - ``lpm_root``
+     - 1
+     - 64 root pointers of 12 bits in registers, read by four ports a cycle
+   * - ``lpm_level``
+     - 5
+     - Lane queues, bank arbiters and queues, banks and response crossbar of
+       one trie level (strides 8, 8, 8, 4, 4)
+   * - ``lpm_lane_queue``
+     - 4 a level
+     - Queue of eight walks with two write ports, and the credits towards the
+       next level
+   * - ``lpm_bank_arb``
+     - ``BANKS`` a level
+     - Round-robin arbiter over four lanes, two grants a cycle, table
+       operations first
+   * - ``lpm_bank_queue``
+     - ``BANKS`` a level
+     - Two-entry queue ahead of the SRAM
+   * - ``lpm_bank``
+     - ``BANKS`` a level
+     - SRAM wrapper, read-data capture register, walk context stages
+   * - ``lpm_rsp_xbar``
+     - 1 a level
+     - ECC correction, return to the lanes, next index and checks
+   * - ``lpm_ecc_enc``, ``lpm_ecc_dec``
+     -
+     - (39,32) SEC-DED code, Hamming with overall parity
+   * - ``lpm_rob``
+     - 4
+     - Reorder buffer of 32 entries with two write ports and one retire a
+       cycle into the result registers
+   * - ``lpm_apb``
+     - 1
+     - APB register file on ``pclk``
+   * - ``lpm_cdc``
+     - 1
+     - Toggle handshake between ``pclk`` and ``clk``
+   * - ``lpm_table_ctl``
+     - 1
+     - Carries out table, root and counter operations on ``clk``, and keeps
+       the error counters
+   * - ``lpm_sync``, ``lpm_clock_gate``, ``lpm_sram``
+     -
+     - Wrappers for synchronisers, clock gate cells and the SRAM macro
+
+The hardest unit is ``lpm_level``, which holds the banks and both crossbars.
+
+Table and walk
+==============
+
+The table is a leaf-pushed multibit trie per VRF. A root pointer in registers
+names the VRF's level-0 array. Every entry either points to a child array at
+the next level or ends the walk with a next hop or no route. The strides 8, 8,
+8, 4 and 4 consume the destination from its top byte down. Each child array
+lies whole in the bank that its pointer names, so the control plane decides
+placement and the block follows the bank field. The 4-bit bank field covers
+every legal ``BANKS``. The formats, the index rule and the status codes are in
+the Harare-LPM Interface, section Table format.
+
+Every walk passes all five levels and stays in one lane, and lane p serves
+port p at every level. A walk that has ended keeps its place in its lane. At
+each later level it takes its lane's issue slot and its credit as a read
+would, and travels a four-cycle path beside the banks. It therefore lands at
+the next level exactly as a walk that read a bank without waiting. Only level
+4 writes the reorder buffer, so the buffer sees at most two writes per port a
+cycle and the ports' results stay in order.
+
+Pipeline
+========
+
+A level takes four cycles, named A to D:
+
+A. Arbitration into the bank queue.
+B. Bank queue head to the SRAM pins, where the macro latches the address (the
+   address flight along the channel).
+C. SRAM read into the capture register at the channel mouth (the data
+   flight).
+D. ECC correction, response crossbar, next index and checks, written into the
+   next level's lane queue.
+
+The table counts the rising edges of ``clk`` from the edge that accepts the
+request, for a full-depth walk that meets no conflict.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Register loaded
+   * - 0
+     - Request register
+   * - 1
+     - Root pointer read, level-0 walk written into the level-0 lane queue
+   * - 2, 3, 4, 5
+     - Level 0: bank queue, SRAM address, capture register, level-1 lane queue
+   * - 6 to 9
+     - Level 1, ending in the level-2 lane queue
+   * - 10 to 13
+     - Level 2, ending in the level-3 lane queue
+   * - 14 to 17
+     - Level 3, ending in the level-4 lane queue
+   * - 18 to 21
+     - Level 4, ending in the reorder buffer
+   * - 22
+     - Retire into the result register
+
+The result is out 22 cycles after acceptance, against the limit of 25. The
+three spare cycles are kept for stages that the floorplan proves necessary,
+and can only go where a walk passes once, at the request port, the root read
+or the result path. A stage added to every level would cost five cycles.
+
+Scheduling and credits
+======================
+
+Each level has one lane queue per port. A lane queue holds eight walks, takes
+up to two writes a cycle and pops one. The head of the queue is a register, so
+the arbiter sees it at the start of the cycle. The head asks for bank
+``bank`` of its level, or for the path beside the banks when its walk has
+ended, and only when it holds a credit.
+
+A credit stands for a free entry in the same lane's queue at the next level.
+Each lane starts with eight, spends one on issue and gets one back from the
+next queue's pop. The pop is registered and then counted, so a pop in cycle t
+makes the credit usable in cycle t + 2. The port holds the credits for the
+level-0 queue in the same way. Level 4 needs no credit, because the reorder
+buffer slot is reserved when the request is accepted. Since no walk leaves a
+lane without a place waiting for it, the response side never back-pressures a
+bank, and no cycle of waits can form.
+
+Each bank's arbiter grants a table operation first and then up to two lanes in
+round-robin order, as far as its two-entry queue has room after this cycle's
+pop. The queue sends its head to the SRAM in every cycle that it holds one, so
+a walk waits at most one cycle in it. A walk that waited is older than any walk
+of its lane that lands in the same cycle without waiting. It takes write port
+a of the next lane queue and the other takes port b, so a lane receives at
+most two walks a cycle and keeps its order. A lane whose head loses
+arbitration stalls.
+
+``req_ready`` is a register loaded with 1 when the core is not in reset, the
+reorder buffer has a free slot and a level-0 credit is left, each counted after
+the current cycle's transfer. The synchronised core reset also forces it to 0
+in the cycle the reset asserts, so no transfer completes into logic in reset.
+
+Throughput
+----------
+
+The block must sustain 3.5 lookups a cycle with even placement at ``BANKS`` =
+8, and about 3.2 at 6. A cycle model of the scheduling above checks the
+choices, with saturated ports, a uniform bank at every level, reorder buffers
+of 32 and the block's credit return of two cycles. With a one-cycle credit
+return it gives 3.67, 3.54 and 3.38 lookups a cycle at 8, 7 and 6 banks. The
+longer return of the RTL costs throughput at short lane queues, so the queue
+depth is set from the figures below.
+
+The table gives the model figures for the two-cycle credit return, over
+20,000 cycles per point after 1,000 cycles of warm-up. Full-depth walks use
+every level. Mixed walks end at a random level. Hot walks all read one bank at
+level 0. The latency of a lone walk was 22 cycles in every case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 16 16 16
+
+   * - Traffic
+     - ``BANKS``
+     - Lane queue of 6
+     - Lane queue of 8
+     - Lane queue of 10
+     - Lane queue of 12
+   * - full depth
+     - 8
+     - 3.273
+     - 3.626
+     - 3.682
+     - 3.684
+   * - full depth
+     - 7
+     - 3.179
+     - 3.492
+     - 3.557
+     - 3.562
+   * - full depth
+     - 6
+     - 3.059
+     - 3.326
+     - 3.392
+     - 3.402
+   * - mixed depth
+     - 8
+     -
+     - 3.778
+     - 3.793
+     -
+   * - hot bank
+     - 8
+     -
+     -
+     - 1.000
+     -
+
+The block uses lane queues of eight, which give 3.63 lookups a cycle at
+``BANKS`` = 8, 3.6% above the goal, and 3.33 at 6. Queues of ten would add
+1.5% for 20 x 2 x 63 = 2,520 more flops. At ``BANKS`` = 7 queues of eight give
+3.49, just under 3.5, so that size would need queues of ten. Walks that end
+early cost no throughput, and the hot-bank case runs at the one lookup a cycle
+that a single bank allows.
+
+Traffic that meets one array runs at one lookup a cycle at that level, as
+the Harare-LPM Interface states under Bank conflicts. This is a property of a
+single-port SRAM that reads once a cycle and not a fault of the scheduling.
+
+Memories
+========
+
+Each bank is one ``fakeram7_2048x39`` macro of 20.33 x 166.6 um. Its signal
+pins lie on M4 along one long edge. The read data pins are in the third of
+that edge nearest the macro's origin, and the address and clock pins are at the
+far end. The macro obstructs M1 to M4 only, so M5 and higher layers can cross
+it.
+
+The kit gives only a typical Liberty view for the macro, so every timing and
+power figure that involves it is an estimate. It carries a 10% derate on top of
+the aging derate (see `Grade`_).
+
+The macro appears only inside ``lpm_sram``, which asserts chip enable for a
+real read or write and at no other time. Table writes take one bank cycle and
+win the bank's arbitration. The project keeps its own simulation model of the
+macro, because the kit's model ORs a write into the old word and drives X
+while disabled. In the project's model a write replaces the word, a read gives
+the old word after the edge, and the output is X after any edge without a read.
+The RTL therefore captures read data only in the cycle after a read.
+
+Table writes arrive over APB, one transfer per entry. The APB side encodes the
+entry to 39 bits, applies the injection masks and sends the codeword across
+the clock crossing. A table read returns the corrected entry and its ECC
+outcome. The error counters live in the ``clk`` domain, saturate, and are read
+through a snapshot operation on the same crossing.
+
+Clocks, resets and modes
+========================
+
+``clk`` (869.5 ps) and ``pclk`` (10 ns) are asynchronous. Every signal that
+passes between them is either a toggle or a level through a synchroniser, or
+data held stable and qualified by such a toggle.
+
+Clock crossing
+--------------
+
+Every core operation from APB uses one toggle handshake. The APB side holds a
+request and flips a request toggle. The core side holds an answer and flips
+an answer toggle. Each toggle passes a synchroniser into the other domain, and
+the held data is read only after the toggle that qualifies it has been seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 66
+
+   * - Code
+     - Operation
+     - Held request fields used
+   * - 0
+     - none
+     - Nothing is done
+   * - 1
+     - table write
+     - level, bank, index, 39-bit codeword
+   * - 2
+     - table read
+     - level, bank, index
+   * - 3
+     - root write
+     - VRF in ``index[5:0]``, pointer in ``data[11:0]``
+   * - 4
+     - root read
+     - VRF in ``index[5:0]``
+   * - 5
+     - counter read
+     - none
+   * - 6
+     - counter clear
+     - none
+
+The answer holds a status (done or aborted), 32 bits of read data and the
+2-bit ECC outcome.
+
+On the ``pclk`` side an operation starts by loading the held request and then
+flipping ``request_toggle``, so the held data is stable before the flip. It is
+done when the synchronised answer toggle equals ``request_toggle``, and the APB
+access then completes, with ``pslverr`` if the status is aborted. If the APB
+side sees the core in reset when an operation would start, the access fails at
+once and nothing is sent.
+
+On the ``clk`` side a synchronised request toggle that differs from
+``answer_toggle`` starts an operation. The held request is copied into the
+core's registers one cycle later, and the toggle must then stay different for
+three more cycles, otherwise the operation is dropped without an answer
+because the APB side was reset while sending it. The operation is then carried
+out, the answer is loaded and ``answer_toggle`` takes the value of the
+synchronised request toggle.
+
+Two choices handle a reset of one side alone:
+
+* ``answer_toggle`` has no reset. While the core is in reset it copies the
+  synchronised request toggle every cycle. If the two differed, the held
+  status is set to aborted, so the APB side completes the pending access with
+  ``pslverr``. A table write lost to a core reset is never reported as
+  successful. The operation being carried out is dropped, and a write that
+  has reached the bank has written the whole entry.
+* ``request_toggle`` and the held request reset to a constant, 0 with the
+  operation code none. After an APB reset no operation starts until the
+  synchronised answer toggle has equalled ``request_toggle`` for four
+  consecutive ``pclk`` cycles. If both toggles copied each other in reset,
+  a difference could keep circulating between the domains and falsely
+  complete the next read. With the constant, the core side at most carries out
+  one empty operation and answers it, and the four quiet cycles cover that
+  answer (about ten ``clk`` cycles, less than one ``pclk`` cycle) with margin.
+
+The held request and answer are timed with a maximum delay of one ``clk``
+period. Each is stable for at least two cycles of the receiving clock before
+the toggle that qualifies it is seen, so the bound leaves a wide margin.
+
+Synchroniser depth
+------------------
+
+A synchroniser stage that goes metastable fails if it has not resolved within
+the time left to the next stage. The mean time between failures is
+
+.. math::
+
+   \mathrm{MTBF} = \frac{e^{t_r / \tau}}{T_0 \, f_{clk} \, f_{data}}
+
+where t_r is the resolution time, tau the flop's resolution time constant, T0
+its metastability window, f_clk the receiving clock and f_data the rate of
+changes at the input. The kit gives no metastability figures. The values below
+are **assumed** for ASAP7 flops at SS, 0.63 V and 100 C after aging:
+
+* tau = 25 ps (assumed)
+* T0 = 50 ps (assumed)
+* f_data = 50 MHz, an upper bound of one toggle per two ``pclk`` cycles
+* about 100 ps of clock-to-output and setup per stage at SS with the aging
+  derate (assumed), plus the clock uncertainty
+
+On ``clk``, each stage after the first gives t_r = 869.5 - 100 - 26 = 743.5 ps.
+The required life is fifteen years, about 4.7e8 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 30 30
+
+   * - Receiving clock
+     - Stages
+     - t_r
+     - MTBF
+   * - ``clk``, 1.15 GHz
+     - 2
+     - 743.5 ps
+     - 2.9e6 s (about 33 days)
+   * - ``clk``, 1.15 GHz
+     - 3
+     - 1487 ps
+     - 2.4e19 s
+   * - ``pclk``, 100 MHz
+     - 2
+     - 10000 - 100 - 300 = 9600 ps
+     - above 1e150 s
+
+Two stages on ``clk`` fail by far. Three stages pass with a margin of more
+than ten orders of magnitude, which covers every synchroniser on the chip and
+a fleet of chips, and still leaves 3e4 years if tau is 35 ps. Two stages on
+``pclk`` pass at any plausible tau, and one stage would leave no resolution
+time. So every synchroniser into ``clk``, the ``rst_n`` synchroniser included,
+has three stages, and every synchroniser into ``pclk`` has two.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are each synchronised in their own domain. Every
+flop resets synchronously, because ASAP7's scan flops have no asynchronous
+reset. Only control state is reset: valid bits, pointers, counters, credits,
+state machines and output valids. Queue, reorder buffer and capture payloads
+and the SRAM are not.
+
+A core reset alone drops every walk and clears the reorder buffers, the root
+valid bits and the error counters. ``req_ready`` is held at 0, and core
+accesses from APB fail. The SRAM keeps its contents. An APB reset alone clears
+the APB registers and the ``pclk`` side of the crossing, and abandons an
+operation in flight without a partial write reaching a bank. What you see at
+the pins in each case is given in the Harare-LPM Interface, section Reset.
+
+Modes
+-----
+
+The block has two modes. In the functional mode ``scan_en`` is 0. The shift
+mode exists for scan alone: ``scan_en`` is 1, and ``clk`` and ``pclk`` both run
+at 10 ns. Clock gates are enabled by ``scan_en``, so every flop shifts.
+
+Grade
+=====
+
+The block signs off at end-of-life grade, which only tightens the kit in three
+ways:
+
+* A build step derives the grade's Liberty set from the installed kit, with a
+  max transition of 70 ps on data pins and 45 ps on clock pins, for every
+  threshold flavour at SS, TT and FF and for the SRAM. The flow and sign-off
+  read only the derived set.
+* The constraints add a 7% late derate for aging on all cell delays at both
+  corners, on top of the 5% OCV.
+* Clock trunks, from the root through the last buffer level above the leaf
+  drivers, are routed on M6 and M7 (see `Clock tree`_).
+
+The derates multiply as follows. The late cell derate is 1.05 x 1.07, and the
+late SRAM derate is 1.10 x 1.07, because an instance with only a typical view
+takes 10% in place of 5%. Early derates carry no aging term.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Object
+     - Late
+     - Early
+   * - Standard cells
+     - 1.1235
+     - 0.95
+   * - Nets
+     - 1.05
+     - 0.95
+   * - SRAM macro
+     - 1.177
+     - 0.90
+
+SLVT cells are held to at most 25% of the cells. LVT and RVT are not limited.
+
+Constraints
+===========
+
+The constraints are written in ps and fF, arranged by clock and then by
+interface, with one set for each mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 869.5 ps
+     - 26 ps
+     - 10 ps
+   * - ``pclk``
+     - 10 ns
+     - 300 ps
+     - 10 ps
+
+Timing is checked at SS, 0.63 V, 100 C for setup and at SS and FF for hold.
+
+Port budgets count from the mean clock arrival at the block's registers, so
+the tree's insertion delay cancels at the ports. The port registers must stay
+within 30 ps of that mean. The table gives the outside delay and what is left
+inside the block at SS after the uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Ports
+     - Direction
+     - Outside delay
+     - Left inside the block
+   * - ``req{p}_valid``, ``_vrf``, ``_dst``, ``_tag``
+     - in
+     - 390 ps
+     - 453.5 ps, pin to request register
+   * - ``req{p}_ready``
+     - out
+     - 390 ps
+     - 453.5 ps, register to pin
+   * - ``res{p}_*``
+     - out
+     - 350 ps
+     - 493.5 ps, register to pin
+   * - APB
+     - in and out
+     - 5 ns
+     - 4.7 ns against ``pclk``
+   * - Scan and other ports in shift mode
+     - in and out
+     - 40% of the shift period
+     - about 6 ns at 10 ns
+
+Crossings and asynchronous inputs are bounded with a maximum delay of one
+``clk`` period, 869.5 ps, without clock latency and without a hold check. The
+reason is given at each such constraint.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die starts at 578.88 x 466.56 um with its origin at 0,0. Both sides are
+whole steps of 8.64 um (67 and 54 steps), the least common multiple of the
+placement site (0.054 um), the row (0.27 um) and the M6 to M9 pitches (0.064 and
+0.08 um). The ratio is 1.24, close to 5:4. The core is inset by 2.16 um (eight
+rows), which leaves a core of 574.56 x 462.24 um, or about 265,585 um2.
+
+The 40 macros take 40 x 20.33 x 166.6 = 135,480 um2, half the core. At 56%
+utilization with macros included, the outline leaves about 13,250 um2 for
+standard cells and taps. If synthesis gives more cell area, the outline grows
+at RTL freeze, in steps of 8.64 um and close to 5:4. Each step of width adds
+about 3,990 um2 of core, which holds about 2,240 um2 of cells at 56%.
+
+Macro rows
+----------
+
+The macros stand in two rows, one flush with the core's top edge and one
+flush with its bottom edge. The band between them is 462.24 - 2 x 166.6 =
+129.04 um tall, or about 74,140 um2, and holds all the logic.
+
+Each level owns a column strip of the die, level 0 at the west. It puts half
+its banks in each row. Within a row the macros face each other in pairs across
+a pin channel of about 15 um, and stand back to back between pairs. At
+``BANKS`` = 8 a row holds 20 macros of 20.33 um (406.6 um) and 10 channels of
+about 15 um (150 um). That is about 557 um in all, against a core width of
+574.56 um, and the spare width of about 18 um goes to the channels.
+
+A level strip is then 4 x 20.33 + 2 x 15, about 111 um wide. At ``BANKS`` = 7
+the odd bank alternates between the rows from level to level, so that neither
+row carries all five. At ``BANKS`` = 9 one row would hold 23 macros and 12
+channels, about 650 um, which does not fit even the wider outline of about
+612 um that 56% would then give. ``BANKS`` is therefore chosen from 6 to 8.
+
+The channels hold rows of cells. The SRAM clock and address pins lie about
+160 um from the band, too far for an unbuffered wire from the band to meet
+the 45 ps and 70 ps transition limits, so the SRAM clock drivers and the address repeaters sit at the
+channel's outer end. The capture registers and the stages that launch the SRAM
+inputs sit at the channel's mouth on the band.
+
+Orientation
+-----------
+
+Read data must face the band in both rows. In the top row the macros are
+placed R0 and MY, which keeps the read data pins at the bottom and puts the pin
+edges of a pair face to face. In the bottom row they are flipped top to bottom,
+as MX and R180, for the same reason.
+
+Band
+----
+
+Logic flows west to east through the band. The request registers and the root
+table are at the west end, each level's lane queues, arbiters and crossbar lie
+under its own strip, and the reorder buffers and result registers are at the
+east end. The APB logic and the crossing sit at the band's south side near
+the middle.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span
+   * - Requests and ``req{p}_ready`` (184 pins)
+     - west
+     - M4
+     - Within the band's height
+   * - Results (100 pins)
+     - east
+     - M4
+     - Within the band's height
+   * - APB, ``clk``, ``rst_n``, scan (127 pins)
+     - south
+     - M5
+     - Only within the x ranges of the bottom row's channels
+
+The middle of the south edge and most of its length lie under bottom-row
+macros, where no buffer can sit. South pins are therefore kept to the channel
+x ranges, so that each port's buffer sits next to its pin. The ``clk`` pin is
+at a central channel, whose outer end holds the root buffer.
+
+Reserved M7 tracks
+------------------
+
+The top routes its own traffic across the block on every third M7 track. M7
+tracks run vertically at x = 0.016 + 0.064 i um from the block origin, and the
+reserved ones are i = 0, 3, 6 and so on, at x = 0.016 + 0.192 k um. Across
+578.88 um that is 3,015 reserved tracks out of 9,045. A script writes the list
+from the outline. Because 8.64 um is a whole number of 0.192 um steps, the
+list stays valid as long as the block origin lies on the top's 8.64 um grid.
+
+The flow leaves the reserved tracks out of the M7 track grid and covers each
+with a routing blockage exactly the footprint of a minimum-width wire, 0.032 um
+wide and centred on the track. The router then keeps its ordinary spacing to
+the blockage, which makes the top's wire legal against every block shape, and
+both neighbouring tracks stay usable. A wider blockage falls under the spacing
+rule for wide shapes, and at 0.096 um that rule asks for 0.072 um, which closes
+both neighbours and so every M7 track of the block. For the same reason no
+block shape on M7 is wider than the minimum. Clock non-default rules are used
+on M6 only, and M7 power straps have minimum width.
+
+The routed DEF must hold no block shape on a reserved track.
+
+Power grid
+==========
+
+The grid has these layers:
+
+* the kit's M1 and M2 rails under the standard-cell rows
+* M5 and M6 straps, the M5 straps also crossing the macros' M4 supply pins
+* minimum-width M7 straps on free tracks only
+* M8 and M9 meshes, with the M9 straps as the block's supply pins
+
+Static IR drop must stay within 3% on each rail. The requirements assume
+1.5 mW for each SRAM. The kit's Liberty gives 1.345 pJ on each clock edge,
+which at two edges a cycle and 1.15 GHz makes about 3.1 mW, and sign-off uses
+that figure. It is the stricter of the two, so the grid is sized for it, and
+the 40 macros draw about 124 mW. This figure rests on a typical-only view and
+is an estimate.
+
+Clock tree
+==========
+
+The ``clk`` pin is at a central channel of the bottom row. The root buffer
+sits at the channel's outer end and drives:
+
+#. an M7 riser up that channel into the band
+#. an M6 spine along the band's centre line, west to east
+#. M7 risers from the spine into each level's register groups, and up the
+   channels to the SRAM clock drivers at the rows' outer edges
+
+Everything from the root through the last buffer level above the leaf drivers
+is trunk, and at least 90% of the trunk wire must lie on M6 and M7. ``pclk``
+follows the same rule on its small tree. Port budgets count from the mean
+arrival, so the insertion delay needs no early branch for the ports, and the
+port registers stay within 30 ps of the mean. The measured insertion delay is
+given to the top in the Harare-LPM Integration Notes.
+
+Size
+====
+
+The first estimate at ``BANKS`` = 8 is 75,000 to 85,000 cells, with about
+20,000 flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Storage
+     - Flops (estimate)
+   * - Lane queues, bank queues and walk context stages
+     - about 15,000
+   * - Reorder buffers (4 x 32 entries)
+     - about 3,200
+   * - Root table (64 x 12 bits)
+     - 768
+   * - Ports, crossing, APB, counters and control
+     - the rest
+
+Trial synthesis counts the cells, and ``BANKS`` is then set within 6 to 8 to
+come nearest 80,000. Trial synthesis figures go in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Trial synthesis
+   * - Cells at ``BANKS`` = 8
+     -
+   * - Flops at ``BANKS`` = 8
+     -
+   * - Standard-cell area at ``BANKS`` = 8 (um2)
+     -
+   * - Chosen ``BANKS``
+     -
+
+Scan
+====
+
+The block has 16 scan chains of mux-D scan flops: chains 0 to 14 on ``clk``
+and chain 15 on ``pclk``. A chain never mixes clocks, and never ends on a
+synchroniser's first stage. Its order is chosen by placement. Clock gates are
+enabled by ``scan_en`` through their test enable. With about 20,000 flops on
+``clk``, a chain holds about 1,330 flops, and one load takes about 13.3 us at
+100 MHz.
+
+Verification
+============
+
+The testbench is self-checking and written from the Harare-LPM Interface. It
+programs the table over APB only, checks every result against a reference
+model of the walk, and checks every cycle the values given in the Harare-LPM
+Interface, section Outputs when idle. All runs together take less than 40 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Purpose
+   * - ``workload``
+     - Sustained even placement on all ports, prints ``FIGURE
+       lookups_per_kcycle``, goal at least 3500 at ``BANKS`` = 8, and gives
+       the activity for power
+   * - ``latency``
+     - One conflict-free full-depth walk at a time, prints ``FIGURE
+       full_depth_latency_cycles``, limit 25
+   * - ``mixed``
+     - Walks ending at every level with bank conflicts on saturated ports
+   * - ``hotbank``
+     - All ports on one level-0 array: one lookup a cycle, nothing lost or
+       reordered, every port served
+   * - ``ecc``
+     - Injected single and double errors in data and check bits, counters and
+       ``TABLE_ECC``
+   * - ``table_error``
+     - Every cause of status 3, and an invalid root pointer
+   * - ``core_reset``
+     - Core reset alone in mid-traffic with a table write pending, and
+       accesses in the first cycle after it
+   * - ``apb_reset``
+     - APB reset alone after an odd number of operations and during reads and
+       writes, and an access in the first cycle after it
+   * - ``freed_array``
+     - Pointer switch, the 1 us wait, and reuse of the freed array under
+       hot-bank traffic
+   * - ``random``
+     - Random tables, traffic and APB reads
+
+The project's own scripts measure what sign-off does not: utilization, pin
+sides, macro orientation, keep-outs, routing layers, the scan chain flush, the
+four-state reset check, flat timing, the clock-trunk layer share, the
+reserved-track count, the SLVT share, skew and insertion delay.
+
+Placement
+=========
+
+Placed timing at SS, with scan flops, clock gates, derates and uncertainty,
+must come within about 5% of the period (a worst slack of -43 ps or better)
+before the trial netlist is taken as done. Measured placement figures go in
+the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Placed
+   * - Outline (um)
+     -
+   * - Utilization
+     -
+   * - Standard-cell area (um2)
+     -
+   * - Worst setup slack at SS (ps)
+     -
+   * - Total negative slack at SS (ps)
+     -
+   * - SLVT share of cells
+     -
