@@ -50,9 +50,13 @@ First review
      - serious
      - ``BANKS`` is chosen from 6 to 8. At 7 the odd bank alternates between
        rows by level. Channels of about 15 um hold the SRAM clock drivers and
-       address repeaters at their outer ends.
-     - The floorplan script, which stops when a row does not fit, and the
-       floorplan check of orientation, channels and pin sides
+       address repeaters at their outer ends. Trial synthesis gave more than
+       80,000 cells at every size, so ``BANKS`` is 6, with 15 macros in each
+       row (Harare-LPM Specification, section Size), and these floorplan
+       reasons still hold.
+     - The floorplan script, which stops when a row does not fit and fits the
+       rows at ``BANKS`` = 6 in the floorplan stage, and the floorplan check
+       of orientation, channels and pin sides
    * - R4
      - A reserved-track blockage of 0.096 um falls under the wide-shape
        spacing of 0.072 um and closes both neighbouring tracks, so no M7 track

@@ -12,9 +12,11 @@ derived in the Harare-LPM Specification.
 Outline and placement
 =====================
 
-The first outline is 578.88 x 466.56 um with the origin at its lower left
-corner. It is set again at RTL freeze from the measured cell area, in whole
-steps of 8.64 um, and the LEF abstract then gives the final figure.
+The block is built with six banks at each trie level, which puts 30 SRAM
+macros in two rows of 15. The first outline is 578.88 x 466.56 um with the
+origin at its lower left corner. It is set again at RTL freeze from the
+measured cell area, in whole steps of 8.64 um, and the LEF abstract then gives
+the final figure.
 
 Place the block in orientation R0, with its origin on the top's 8.64 um grid.
 That grid is a whole number of sites, rows and M4 to M9 pitches, so the
@@ -85,10 +87,10 @@ meshes. Connect the top's grid to every M9 strap.
 The block holds its own static IR drop within 3% on each rail, measured from
 its M9 pins. Drops add through the hierarchy, so this share counts against
 the chip's budget, and the top's drop from the bumps to the block's pins must
-fit in what is left. The SRAMs draw about 3.1 mW each at 1.15 GHz on the kit's
-figures, not the 1.5 mW that the requirements assume, so plan the top's grid
-on the measured figures below. Figures that rest on the SRAM's typical-only
-view are estimates.
+fit in what is left. The 30 SRAMs draw about 3.1 mW each at 1.15 GHz on the
+kit's figures, not the 1.5 mW that the requirements assume, so plan the top's
+grid on the measured figures below. Figures that rest on the SRAM's
+typical-only view are estimates.
 
 Measured power and drop figures go in the table below.
 
@@ -182,16 +184,24 @@ table:
 Reset and power-up
 ==================
 
-Assert both ``rst_n`` and ``presetn`` at power-up, with both clocks running,
-and hold each for at least eight cycles of its own clock. The flops reset
-synchronously, so a reset has no effect while its clock is stopped. The two
-resets can be released in either order.
+Assert both ``rst_n`` and ``presetn`` at power-up, with both clocks running.
+The flops reset synchronously, so a reset has no effect while its clock is
+stopped. The two resets must overlap:
+
+* Hold ``presetn`` low for at least three ``pclk`` cycles.
+* Keep ``rst_n`` low until ``presetn`` has been low for those three cycles,
+  and for at least eight ``clk`` cycles.
+
+The two resets can then be released in either order. If the core reset ends
+before the APB reset has taken effect, the answer toggle of the clock
+crossing, which has no reset, can hold an unknown value, and an APB access to
+the core can hang or an operation that was never requested can run.
 
 The SRAM contents are undefined after power-up. Write every entry that a
 valid root pointer can reach before you set that pointer's valid bit. A core
-reset keeps the table but invalidates every root pointer, so rewrite the root
-pointers after it. The effect of each reset alone is given in the Harare-LPM
-Interface, section Reset.
+reset keeps the table and the bank and base of every root pointer, but clears
+every valid bit, so rewrite the root pointers after it. The effect of each
+reset alone is given in the Harare-LPM Interface, section Reset.
 
 Hold ``scan_en`` at 0 in functional mode. In shift mode both clocks run at
 10 ns. The block has 16 chains, chains 0 to 14 on ``clk`` and chain 15 on

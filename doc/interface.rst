@@ -204,7 +204,9 @@ is lost, duplicated or reordered.
      - A pointer that the walk followed is malformed (see `Walk`_).
 
 With even placement of the table (see `Bank conflicts`_) the four ports
-together sustain at least 3.5 lookups a cycle.
+together sustain at least 3.2 lookups a cycle at ``BANKS`` = 6, the size that
+is built. The testbench's ``workload`` run measures 3393 lookups per 1000
+cycles.
 
 Table format
 ============
@@ -212,10 +214,10 @@ Table format
 Entries
 -------
 
-The trie has five levels. Each level has ``BANKS`` banks of 2048 entries, and
-``BANKS`` is 8 unless the ``CONFIG`` register says otherwise. An entry is 32
-bits. It is stored with seven check bits as a 39-bit SEC-DED codeword
-{check[6:0], data[31:0]}.
+The trie has five levels. Each level has ``BANKS`` banks of 2048 entries. The
+block is built with ``BANKS`` = 6, and the ``CONFIG`` register reports it. An
+entry is 32 bits. It is stored with seven check bits as a 39-bit SEC-DED
+codeword {check[6:0], data[31:0]}.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +408,7 @@ Register map
      - ``CONFIG``
      - RO, local
      - Bits [3:0]: ``BANKS``. Bits [7:4]: 5 (levels). Bits [15:8]: 32 (reorder
-       buffer depth). Other bits 0. The value is 0x00002058 at ``BANKS`` = 8.
+       buffer depth). Other bits 0. The value is 0x00002056 at ``BANKS`` = 6.
 
 The address of a table entry is (level << 17) | (bank << 13) | (index << 2).
 For example, index 0x105 of bank 3 at level 1 is at 0x026414.
@@ -449,8 +451,15 @@ table write until you clear them.
 Every read of a bank is counted by its outcome: walk reads at every level and
 table reads over APB. A walk that has ended passes the later levels without a
 read, and is not counted there. The table is not scrubbed, so each read of a
-word with an error counts again. An ``ERR_COUNT`` read that starts after a
-walk's result has left the block includes that walk's errors.
+word with an error counts again.
+
+The counters are updated through a pipeline of a few ``clk`` cycles, so a
+snapshot can miss the errors of the last few cycles before it. What you can
+rely on is that an ``ERR_COUNT`` read includes, and an ``ERR_CLEAR`` write
+clears, the errors of every walk whose result left the block and of every
+table read that completed before the access started. The errors of a walk
+still in flight when the access starts can be counted before it or after
+it.
 
 ``TABLE_ECC`` is updated by every table read that completes without
 ``pslverr``.
@@ -499,8 +508,9 @@ room, and the bank reads one of them each cycle. The order between ports is
 free. The losers stall, their ports' ``req{p}_ready`` can fall, and nothing is
 lost or reordered within a port.
 
-The 3.5 lookups a cycle hold only for even placement, in which the arrays that
-the traffic reaches are spread evenly over the banks of each level. Traffic
+The rate given under `Results`_ holds only for even placement, in which the
+arrays that the traffic reaches are spread evenly over the banks of each
+level. Traffic
 that meets one array runs at one lookup a cycle in total at that level, shared
 by the ports in round-robin order. For example, four ports that look up one VRF
 all read that VRF's level-0 array, and four ports that look up destinations in
@@ -548,36 +558,50 @@ worst case, in which every lane of every level meets one bank:
 
 * A walk that read the old pointer has at most five more levels to read, when
   the pointer is a root pointer.
-* At each level the walk waits behind at most seven older walks in its lane
-  queue of eight.
-* Each of those eight walks gets its bank within five cycles (four lanes in
+* At each level the walk waits behind at most nine older walks in its lane
+  queue of ten.
+* Each of those ten walks gets its bank within five cycles (four lanes in
   round-robin order plus one table operation).
 * The level itself takes four cycles, and a credit returns two cycles after
   the next queue pops.
-
 * A walk waits at most one cycle in its bank queue.
 
-That gives at most 8 x 5 + 4 + 2 + 1 = 47 cycles a level and about 235 cycles
-for five levels, which is taken as 250 cycles, or about 220 ns at 869.5 ps a
-cycle. The 1 us wait is more than four times this bound, and it also covers
+That gives at most 10 x 5 + 4 + 2 + 1 = 57 cycles a level and about 285 cycles
+for five levels, which is taken as 300 cycles, or about 261 ns at 869.5 ps a
+cycle. The 1 us wait is more than three times this bound, and it also covers
 the time from the bank write to ``pready``, which only adds margin.
 
 Reset
 =====
 
 Each reset is synchronised in its own clock domain, and the logic behind it
-resets synchronously, so its clock must run while the reset is asserted. Assert
-both resets at power-up. A reset of one domain alone leaves the other working
-as described below. No port accepts a transfer while the logic behind it is in
-reset.
+resets synchronously, so its clock must run while the reset is asserted. A
+reset of one domain alone leaves the other working as described below. No port
+accepts a transfer while the logic behind it is in reset.
+
+At power-up you must assert both resets with both clocks running, and they
+must overlap as follows:
+
+* ``presetn`` is low for at least three ``pclk`` cycles.
+* ``rst_n`` stays low until ``presetn`` has been low for those three cycles,
+  so that the core reset does not end before the APB reset has taken effect.
+
+The two resets can then be released in either order. Otherwise the answer
+toggle of the clock crossing, which has no reset, can start with an unknown
+value, and a core access can then hang or an operation that was never
+requested can run.
 
 Core reset
 ----------
 
-``rst_n`` passes a three-stage synchroniser, so the core enters reset three or
-four rising edges of ``clk`` after ``rst_n`` falls, and leaves it three or four
-edges after ``rst_n`` rises. Edges below are counted from the first rising edge
-of ``clk`` after the change of ``rst_n``.
+``rst_n`` passes a three-stage synchroniser. Its output closes
+``req{p}_ready`` at once and resets the rest of the core through one more
+register, so the core logic enters reset four or five rising edges of ``clk``
+after ``rst_n`` falls, and leaves it four or five edges after ``rst_n`` rises.
+``req{p}_ready`` thus closes one cycle before the logic enters reset and
+reopens only after the logic has left it. Edges below are counted from the
+first rising edge of ``clk`` after the change of ``rst_n``, and a value at an
+edge is the value that the edge samples.
 
 .. list-table::
    :header-rows: 1
@@ -588,17 +612,18 @@ of ``clk`` after the change of ``rst_n``.
    * - Request transfers
      - A request can still transfer at the first four edges after ``rst_n``
        falls. It is dropped without a result. From the fifth edge no request
-       transfers until the core has left reset.
+       transfers until ``req{p}_ready`` is 1 again.
    * - Results
-     - ``res{p}_valid`` can be 1 at the first five edges after ``rst_n``
-       falls, with correct results. From the sixth edge, no result of a request
-       accepted before the reset appears.
+     - ``res{p}_valid`` can be 1 at the first six edges after ``rst_n``
+       falls, with correct results. From the seventh edge, no result of a
+       request accepted before the reset appears.
    * - ``req{p}_ready`` after the reset
-     - 0 at least through the third edge after ``rst_n`` rises, and 1 by the
-       twelfth edge.
+     - 0 at the first five edges after ``rst_n`` rises, and 1 from the sixth
+       or seventh edge.
    * - Table and root pointers
-     - Table entries keep their contents. Every root pointer is invalid, so
-       lookups return status 1 until you write the root pointers again.
+     - Table entries keep their contents, and so do the ``bank`` and ``base``
+       fields of the root pointers. Every root pointer is invalid, so lookups
+       return status 1 until you write the root pointers again.
    * - APB
      - Local registers work throughout. Core accesses behave as described
        below.

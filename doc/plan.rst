@@ -18,7 +18,8 @@ Harare-LPM Interface. This document describes how the block meets them and
 derives its sizes and margins.
 
 The top module is ``harare_lpm``, one flat level, with the parameter
-``BANKS`` (banks per level, 8 planned, 6 to 8 legal). It contains these units.
+``BANKS`` (banks per level, 6 to 8 legal). Trial synthesis set ``BANKS`` to 6
+(see `Size`_), so the block holds 30 SRAM macros. It contains these units.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +40,7 @@ The top module is ``harare_lpm``, one flat level, with the parameter
        one trie level (strides 8, 8, 8, 4, 4)
    * - ``lpm_lane_queue``
      - 4 a level
-     - Queue of eight walks with two write ports, and the credits towards the
+     - Queue of ten walks with two write ports, and the credits towards the
        next level
    * - ``lpm_bank_arb``
      - ``BANKS`` a level
@@ -50,10 +51,11 @@ The top module is ``harare_lpm``, one flat level, with the parameter
      - Two-entry queue ahead of the SRAM
    * - ``lpm_bank``
      - ``BANKS`` a level
-     - SRAM wrapper, read-data capture register, walk context stages
+     - SRAM wrapper, ECC decoder, capture register for the corrected entry
+       and its error flags, walk context stages
    * - ``lpm_rsp_xbar``
      - 1 a level
-     - ECC correction, return to the lanes, next index and checks
+     - Entry checks, return to the lanes, next index
    * - ``lpm_ecc_enc``, ``lpm_ecc_dec``
      -
      - (39,32) SEC-DED code, Hamming with overall parity
@@ -105,10 +107,15 @@ A level takes four cycles, named A to D:
 A. Arbitration into the bank queue.
 B. Bank queue head to the SRAM pins, where the macro latches the address (the
    address flight along the channel).
-C. SRAM read into the capture register at the channel mouth (the data
-   flight).
-D. ECC correction, response crossbar, next index and checks, written into the
-   next level's lane queue.
+C. SRAM read through the SEC-DED decoder into the capture register at the
+   channel mouth (the data flight). The register holds the corrected entry
+   and the two error flags.
+D. Entry checks, the one-hot AND-OR response crossbar and the next index,
+   written into the next level's lane queue.
+
+The decoder sits in cycle C because the read data pins face the band, so the
+data flight is short and has time to spare. Cycle D then carries only the
+crossbar wire and the logic around it. Latency stays at four cycles a level.
 
 The table counts the rising edges of ``clk`` from the edge that accepts the
 request, for a full-depth walk that meets no conflict.
@@ -144,14 +151,14 @@ or the result path. A stage added to every level would cost five cycles.
 Scheduling and credits
 ======================
 
-Each level has one lane queue per port. A lane queue holds eight walks, takes
+Each level has one lane queue per port. A lane queue holds ten walks, takes
 up to two writes a cycle and pops one. The head of the queue is a register, so
 the arbiter sees it at the start of the cycle. The head asks for bank
 ``bank`` of its level, or for the path beside the banks when its walk has
 ended, and only when it holds a credit.
 
 A credit stands for a free entry in the same lane's queue at the next level.
-Each lane starts with eight, spends one on issue and gets one back from the
+Each lane starts with ten, spends one on issue and gets one back from the
 next queue's pop. The pop is registered and then counted, so a pop in cycle t
 makes the credit usable in cycle t + 2. The port holds the credits for the
 level-0 queue in the same way. Level 4 needs no credit, because the reorder
@@ -170,8 +177,11 @@ arbitration stalls.
 
 ``req_ready`` is a register loaded with 1 when the core is not in reset, the
 reorder buffer has a free slot and a level-0 credit is left, each counted after
-the current cycle's transfer. The synchronised core reset also forces it to 0
-in the cycle the reset asserts, so no transfer completes into logic in reset.
+the current cycle's transfer. The output of the reset synchroniser drives only
+the four ``req_ready`` gates and one register, which resets the rest of the
+core a cycle later. ``req_ready`` therefore falls one cycle before the logic
+behind it enters reset and rises only after the logic has left it, so no
+transfer completes into logic in reset.
 
 Throughput
 ----------
@@ -180,9 +190,9 @@ The block must sustain 3.5 lookups a cycle with even placement at ``BANKS`` =
 8, and about 3.2 at 6. A cycle model of the scheduling above checks the
 choices, with saturated ports, a uniform bank at every level, reorder buffers
 of 32 and the block's credit return of two cycles. With a one-cycle credit
-return it gives 3.67, 3.54 and 3.38 lookups a cycle at 8, 7 and 6 banks. The
-longer return of the RTL costs throughput at short lane queues, so the queue
-depth is set from the figures below.
+return and lane queues of eight it gives 3.67, 3.54 and 3.38 lookups a cycle
+at 8, 7 and 6 banks. The longer return of the RTL costs throughput at short
+lane queues, so the queue depth is set from the figures below.
 
 The table gives the model figures for the two-cycle credit return, over
 20,000 cycles per point after 1,000 cycles of warm-up. Full-depth walks use
@@ -230,12 +240,33 @@ level 0. The latency of a lone walk was 22 cycles in every case.
      - 1.000
      -
 
-The block uses lane queues of eight, which give 3.63 lookups a cycle at
-``BANKS`` = 8, 3.6% above the goal, and 3.33 at 6. Queues of ten would add
-1.5% for 20 x 2 x 63 = 2,520 more flops. At ``BANKS`` = 7 queues of eight give
-3.49, just under 3.5, so that size would need queues of ten. Walks that end
-early cost no throughput, and the hot-bank case runs at the one lookup a cycle
-that a single bank allows.
+The block uses lane queues of ten, the knee of the model's curve, since
+twelve add at most 0.01 lookups a cycle. At ten the two-cycle credit return
+costs almost nothing (3.682 against 3.685 with a one-cycle return at
+``BANKS`` = 8), which leaves margin for a credit that arrives a cycle late.
+Ten also keeps ``BANKS`` = 7 above 3.5, where queues of eight give 3.49. The
+two extra entries cost 20 x 2 x 63 = 2,520 flops. Walks that end early cost no
+throughput, and the hot-bank case runs at the one lookup a cycle that a single
+bank allows.
+
+The block is built with ``BANKS`` = 6 (see `Size`_). The table gives its
+throughput with lane queues of ten and even placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Run
+     - Lookups a cycle
+   * - Cycle model sweep, full-depth walks
+     - 3.392
+   * - Testbench run ``workload`` (``FIGURE lookups_per_kcycle 3393``)
+     - 3.393
+
+The workload goal of 3500 lookups per 1000 cycles was set for ``BANKS`` = 8,
+so the block misses it at 6, and the item stays open in the sign-off pending
+list. The requirements state about 3.2 lookups a cycle at 6, which the block
+meets.
 
 Traffic that meets one array runs at one lookup a cycle at that level, as
 the Harare-LPM Interface states under Bank conflicts. This is a property of a
@@ -266,7 +297,11 @@ Table writes arrive over APB, one transfer per entry. The APB side encodes the
 entry to 39 bits, applies the injection masks and sends the codeword across
 the clock crossing. A table read returns the corrected entry and its ECC
 outcome. The error counters live in the ``clk`` domain, saturate, and are read
-through a snapshot operation on the same crossing.
+through a snapshot operation on the same crossing. The banks' error flags
+reach the counters through a pipeline of three registers (a count for each
+level, the sum of the five levels and the saturating add), so a snapshot can
+miss the errors of the last few cycles. What software can rely on is given in
+the Harare-LPM Interface, section Error detection.
 
 Clocks, resets and modes
 ========================
@@ -315,20 +350,22 @@ the held data is read only after the toggle that qualifies it has been seen.
 The answer holds a status (done or aborted), 32 bits of read data and the
 2-bit ECC outcome.
 
-On the ``pclk`` side an operation starts by loading the held request and then
-flipping ``request_toggle``, so the held data is stable before the flip. It is
-done when the synchronised answer toggle equals ``request_toggle``, and the APB
-access then completes, with ``pslverr`` if the status is aborted. If the APB
-side sees the core in reset when an operation would start, the access fails at
-once and nothing is sent.
+On the ``pclk`` side an operation starts by loading the held request, and
+``request_toggle`` flips one ``pclk`` cycle later, so the held data is stable
+before the flip. It is done when the synchronised answer toggle equals
+``request_toggle``, and the APB access then completes, with ``pslverr`` if the
+status is aborted. If the APB side sees the core in reset when an operation
+would start, the access fails at once and nothing is sent.
 
 On the ``clk`` side a synchronised request toggle that differs from
 ``answer_toggle`` starts an operation. The held request is copied into the
-core's registers one cycle later, and the toggle must then stay different for
-three more cycles, otherwise the operation is dropped without an answer
-because the APB side was reset while sending it. The operation is then carried
-out, the answer is loaded and ``answer_toggle`` takes the value of the
-synchronised request toggle.
+core's registers one cycle later, and the synchronised toggle is then watched
+for four cycles. If it falls back in that time, the operation is dropped
+without an answer, because the APB side was reset while sending it. An APB
+reset that changes the held request at the capture edge shows at the output
+of the three-stage synchroniser up to three edges later, so four cycles cover
+it. The operation is then carried out, the answer is loaded and
+``answer_toggle`` takes the value of the synchronised request toggle.
 
 Two choices handle a reset of one side alone:
 
@@ -338,14 +375,18 @@ Two choices handle a reset of one side alone:
   ``pslverr``. A table write lost to a core reset is never reported as
   successful. The operation being carried out is dropped, and a write that
   has reached the bank has written the whole entry.
-* ``request_toggle`` and the held request reset to a constant, 0 with the
-  operation code none. After an APB reset no operation starts until the
-  synchronised answer toggle has equalled ``request_toggle`` for four
+* ``request_toggle`` resets to 0, and of the held request only the operation
+  field resets, to none. The other fields keep their values, because an
+  operation of none reads none of them. After an APB reset no operation starts
+  until the synchronised answer toggle has equalled ``request_toggle`` for four
   consecutive ``pclk`` cycles. If both toggles copied each other in reset,
   a difference could keep circulating between the domains and falsely
-  complete the next read. With the constant, the core side at most carries out
+  complete the next read. With a constant, the core side at most carries out
   one empty operation and answers it, and the four quiet cycles cover that
-  answer (about ten ``clk`` cycles, less than one ``pclk`` cycle) with margin.
+  answer (about eleven ``clk`` cycles, less than one ``pclk`` cycle) with
+  margin. The quiet cycles apply after an APB reset only. A core reset alone
+  needs none, because the core answers a pending operation as aborted while it
+  is in reset and sends no later answer.
 
 The held request and answer are timed with a maximum delay of one ``clk``
 period. Each is stable for at least two cycles of the receiving clock before
@@ -414,10 +455,17 @@ and the SRAM are not.
 
 A core reset alone drops every walk and clears the reorder buffers, the root
 valid bits and the error counters. ``req_ready`` is held at 0, and core
-accesses from APB fail. The SRAM keeps its contents. An APB reset alone clears
-the APB registers and the ``pclk`` side of the crossing, and abandons an
-operation in flight without a partial write reaching a bank. What you see at
-the pins in each case is given in the Harare-LPM Interface, section Reset.
+accesses from APB fail. The SRAM keeps its contents, and so do the bank and
+base fields of the root pointers, which sit behind a clock gate for each entry
+and have no reset. An APB reset alone clears the APB registers and the
+``pclk`` side of the crossing, and abandons an operation in flight without a
+partial write reaching a bank. What you see at the pins in each case is given
+in the Harare-LPM Interface, section Reset.
+
+Because ``answer_toggle`` has no reset, the APB reset must take effect while
+the core is still in reset at power-up. The core then copies the cleared
+request toggle, and the two sides start equal. The order that this asks of the
+resets is given in the Harare-LPM Interface, section Reset.
 
 Modes
 -----
@@ -539,11 +587,14 @@ placement site (0.054 um), the row (0.27 um) and the M6 to M9 pitches (0.064 and
 0.08 um). The ratio is 1.24, close to 5:4. The core is inset by 2.16 um (eight
 rows), which leaves a core of 574.56 x 462.24 um, or about 265,585 um2.
 
-The 40 macros take 40 x 20.33 x 166.6 = 135,480 um2, half the core. At 56%
-utilization with macros included, the outline leaves about 13,250 um2 for
-standard cells and taps. If synthesis gives more cell area, the outline grows
-at RTL freeze, in steps of 8.64 um and close to 5:4. Each step of width adds
-about 3,990 um2 of core, which holds about 2,240 um2 of cells at 56%.
+At ``BANKS`` = 6 the 30 macros take 30 x 20.33 x 166.6 = 101,609 um2, 38% of
+the core. Trial synthesis gives 114,765 um2 with the macros (see `Size`_),
+which is 43% of this core. The first outline is kept for now. At RTL freeze
+the outline is set from the measured area for 56% utilization with macros
+included, in steps of 8.64 um and close to 5:4, and the width of the macro
+rows limits how far it can shrink (see `Macro rows`_). Each step of width
+changes the core by about 3,990 um2, which holds about 2,240 um2 of cells at
+56%.
 
 Macro rows
 ----------
@@ -553,17 +604,49 @@ flush with its bottom edge. The band between them is 462.24 - 2 x 166.6 =
 129.04 um tall, or about 74,140 um2, and holds all the logic.
 
 Each level owns a column strip of the die, level 0 at the west. It puts half
-its banks in each row. Within a row the macros face each other in pairs across
-a pin channel of about 15 um, and stand back to back between pairs. At
-``BANKS`` = 8 a row holds 20 macros of 20.33 um (406.6 um) and 10 channels of
-about 15 um (150 um). That is about 557 um in all, against a core width of
-574.56 um, and the spare width of about 18 um goes to the channels.
+its banks in each row, so at ``BANKS`` = 6 each level has three macros in each
+row and a row holds 15. Two of the three face each other across a pin channel.
+The third stands back to back with the pair, and its pins face a channel of
+its own on its east side. A row therefore has 10 channels, two for each level.
 
-A level strip is then 4 x 20.33 + 2 x 15, about 111 um wide. At ``BANKS`` = 7
-the odd bank alternates between the rows from level to level, so that neither
-row carries all five. At ``BANKS`` = 9 one row would hold 23 macros and 12
-channels, about 650 um, which does not fit even the wider outline of about
-612 um that 56% would then give. ``BANKS`` is therefore chosen from 6 to 8.
+The floorplan script gives every channel the same width. It starts at 20 um
+and narrows the channels until the rows fit the core, down to 16.16 um, which
+is a 14 um row (the narrowest that gets a tap) between two halos of 1.08 um.
+It then centres the rows in the core. At ``BANKS`` = 6 the rows fit with the
+widest channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Row at ``BANKS`` = 6
+     - Width (um)
+   * - 15 macros, 15 x 20.33
+     - 304.95
+   * - 10 channels of 20 um
+     - 200.00
+   * - Gaps of 0.1 um between macro backs, and macros snapped to sites where an
+       M5 track crosses their pins
+     - about 2.4
+   * - Row
+     - about 507.3
+   * - Core width
+     - 574.56
+   * - Spare, split between the two ends of the row
+     - about 67.2
+
+The floorplan stage of the flow at ``BANKS`` = 6 reports channels of 20.000 um
+and 67.246 um spare in each row. With channels of 16.16 um the rows would need
+about 469 um, gaps included, and that is the least core width that an outline
+at RTL freeze can have at ``BANKS`` = 6.
+
+A level strip is then 3 x 20.33 + 2 x 20, about 101 um wide. At ``BANKS`` = 8
+a row would hold 20 macros and need about 568 um with the narrowest channels.
+At ``BANKS`` = 7 the odd bank alternates between the rows from level to level,
+so that neither row carries all five. At ``BANKS`` = 9 one row would hold 23
+macros and 12 channels, about 650 um, which does not fit even the wider
+outline of about 612 um that 56% would then give. ``BANKS`` is therefore
+chosen from 6 to 8.
 
 The channels hold rows of cells. The SRAM clock and address pins lie about
 160 um from the band, too far for an unbuffered wire from the band to meet
@@ -577,7 +660,9 @@ Orientation
 Read data must face the band in both rows. In the top row the macros are
 placed R0 and MY, which keeps the read data pins at the bottom and puts the pin
 edges of a pair face to face. In the bottom row they are flipped top to bottom,
-as MX and R180, for the same reason.
+as MX and R180, for the same reason. The third macro of a level's row takes
+the west orientation of a pair (MY at the top, R180 at the bottom), so its pins
+face east into its own channel.
 
 Band
 ----
@@ -653,7 +738,7 @@ Static IR drop must stay within 3% on each rail. The requirements assume
 1.5 mW for each SRAM. The kit's Liberty gives 1.345 pJ on each clock edge,
 which at two edges a cycle and 1.15 GHz makes about 3.1 mW, and sign-off uses
 that figure. It is the stricter of the two, so the grid is sized for it, and
-the 40 macros draw about 124 mW. This figure rests on a typical-only view and
+the 30 macros draw about 93 mW. This figure rests on a typical-only view and
 is an estimate.
 
 Clock tree
@@ -696,22 +781,48 @@ The first estimate at ``BANKS`` = 8 is 75,000 to 85,000 cells, with about
      - the rest
 
 Trial synthesis counts the cells, and ``BANKS`` is then set within 6 to 8 to
-come nearest 80,000. Trial synthesis figures go in the table below.
+come nearest 80,000. The table gives the trial synthesis runs at SS with LVT
+and RVT cells, every register kept for the register-by-register checks, and
+lane queues of ten. Standard-cell area is the total less the macros.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 10 14 16 12 10 20 18
 
-   * - Item
-     - Trial synthesis
-   * - Cells at ``BANKS`` = 8
-     -
-   * - Flops at ``BANKS`` = 8
-     -
-   * - Standard-cell area at ``BANKS`` = 8 (um2)
-     -
-   * - Chosen ``BANKS``
-     -
+   * - ``BANKS``
+     - Cells
+     - Cells without buffers
+     - Flops
+     - SRAM macros
+     - Area with macros (um2)
+     - Standard-cell area (um2)
+   * - 6
+     - 92,410
+     - 90,586
+     - 21,587
+     - 30
+     - 114,765
+     - 13,156
+   * - 7
+     - 101,675
+     - 99,410
+     - 22,405
+     - 35
+     - 132,455
+     - 13,911
+   * - 8
+     - 104,572
+     - 102,393
+     - 23,223
+     - 40
+     - 149,804
+     - 14,325
+
+No SLVT cell is used at any size. Every size lies above 80,000 cells, so
+``BANKS`` = 6 comes nearest, and the block is built at that size from now on,
+with six banks at each level and 30 SRAM macros in two rows of 15. The counts
+are above the first estimate because every register is kept for the checks
+and the lane queues hold ten walks where the estimate assumed eight.
 
 Scan
 ====
@@ -719,9 +830,9 @@ Scan
 The block has 16 scan chains of mux-D scan flops: chains 0 to 14 on ``clk``
 and chain 15 on ``pclk``. A chain never mixes clocks, and never ends on a
 synchroniser's first stage. Its order is chosen by placement. Clock gates are
-enabled by ``scan_en`` through their test enable. With about 20,000 flops on
-``clk``, a chain holds about 1,330 flops, and one load takes about 13.3 us at
-100 MHz.
+enabled by ``scan_en`` through their test enable. With the 21,587 flops of
+trial synthesis at ``BANKS`` = 6, nearly all on ``clk``, a chain holds about
+1,440 flops, and one load takes about 14.4 us at 100 MHz.
 
 Verification
 ============
@@ -739,8 +850,8 @@ Interface, section Outputs when idle. All runs together take less than 40 s.
      - Purpose
    * - ``workload``
      - Sustained even placement on all ports, prints ``FIGURE
-       lookups_per_kcycle``, goal at least 3500 at ``BANKS`` = 8, and gives
-       the activity for power
+       lookups_per_kcycle``, goal at least 3500, set for ``BANKS`` = 8 (see
+       `Throughput`_), and gives the activity for power
    * - ``latency``
      - One conflict-free full-depth walk at a time, prints ``FIGURE
        full_depth_latency_cycles``, limit 25
