@@ -1,0 +1,19 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN reserved_tracks_bad ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 8640 8640 ) ;
+SPECIALNETS 1 ;
+- VDD
+  + ROUTED M7 32 + SHAPE STRIPE ( 272 0 ) ( 272 8640 )
+    NEW M7 32 + SHAPE STRIPE ( 1168 0 ) ( 1168 8640 )
+  + USE POWER ;
+END SPECIALNETS
+NETS 2 ;
+- in_a
+  + ROUTED M7 ( 2000 1000 ) ( 2000 5000 ) ;
+- in_b
+  + ROUTED M6 ( 1000 3008 ) ( 3088 3008 ) VIA67 ;
+END NETS
+END DESIGN
