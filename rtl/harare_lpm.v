@@ -87,15 +87,24 @@ module harare_lpm #(
 
   wire apb_rst = !apb_reset_n;
 
-  // Distribute the core reset from a register of its own
-  // The synchroniser output drives only this register and the ready gates of
-  // the ports, so the ports close one cycle before the logic behind them
-  // resets and reopen only after it has left reset.
+  // Distribute the core reset from registers of their own
+  // The synchroniser output drives only these registers and the ready gates
+  // of the ports, so the ports close one cycle before the logic behind them
+  // resets and reopen only after it has left reset. Every copy loads at the
+  // same edge, and each drives only its own unit to keep the reset nets short.
   wire core_reset_early = !core_reset_n;
-  reg core_rst;
+  reg [4:0] level_reset;
+  reg [3:0] port_reset;
+  reg [3:0] rob_reset;
+  reg root_reset;
+  reg table_reset;
 
   always @(posedge clk) begin
-    core_rst <= core_reset_early;
+    level_reset <= {5{core_reset_early}};
+    port_reset <= {4{core_reset_early}};
+    rob_reset <= {4{core_reset_early}};
+    root_reset <= core_reset_early;
+    table_reset <= core_reset_early;
   end
 
   // Walk buses between the ports, levels and reorder buffers
@@ -144,7 +153,7 @@ module harare_lpm #(
     .WIDTH      (WALK_WIDTH)
   ) u_port0 (
     .clk          (clk),
-    .rst          (core_rst),
+    .rst          (port_reset[0]),
     .rst_early    (core_reset_early),
     .req_valid    (req0_valid),
     .req_ready    (req0_ready),
@@ -168,7 +177,7 @@ module harare_lpm #(
     .WIDTH      (WALK_WIDTH)
   ) u_port1 (
     .clk          (clk),
-    .rst          (core_rst),
+    .rst          (port_reset[1]),
     .rst_early    (core_reset_early),
     .req_valid    (req1_valid),
     .req_ready    (req1_ready),
@@ -192,7 +201,7 @@ module harare_lpm #(
     .WIDTH      (WALK_WIDTH)
   ) u_port2 (
     .clk          (clk),
-    .rst          (core_rst),
+    .rst          (port_reset[2]),
     .rst_early    (core_reset_early),
     .req_valid    (req2_valid),
     .req_ready    (req2_ready),
@@ -216,7 +225,7 @@ module harare_lpm #(
     .WIDTH      (WALK_WIDTH)
   ) u_port3 (
     .clk          (clk),
-    .rst          (core_rst),
+    .rst          (port_reset[3]),
     .rst_early    (core_reset_early),
     .req_valid    (req3_valid),
     .req_ready    (req3_ready),
@@ -237,7 +246,7 @@ module harare_lpm #(
   // Root pointers
   lpm_root u_root (
     .clk           (clk),
-    .rst           (core_rst),
+    .rst           (root_reset),
     .scan_en       (scan_en),
     .read_vrf      (root_vrf),
     .read_pointer  (root_pointer),
@@ -256,7 +265,7 @@ module harare_lpm #(
     .NEXT_DEPTH (LANE_DEPTH)
   ) u_level0 (
     .clk               (clk),
-    .rst               (core_rst),
+    .rst               (level_reset[0]),
     .scan_en           (scan_en),
     .in_valid_a        (valid_a[0]),
     .in_walk_a         (walk_a[0]),
@@ -287,7 +296,7 @@ module harare_lpm #(
     .NEXT_DEPTH (LANE_DEPTH)
   ) u_level1 (
     .clk               (clk),
-    .rst               (core_rst),
+    .rst               (level_reset[1]),
     .scan_en           (scan_en),
     .in_valid_a        (valid_a[1]),
     .in_walk_a         (walk_a[1]),
@@ -318,7 +327,7 @@ module harare_lpm #(
     .NEXT_DEPTH (LANE_DEPTH)
   ) u_level2 (
     .clk               (clk),
-    .rst               (core_rst),
+    .rst               (level_reset[2]),
     .scan_en           (scan_en),
     .in_valid_a        (valid_a[2]),
     .in_walk_a         (walk_a[2]),
@@ -349,7 +358,7 @@ module harare_lpm #(
     .NEXT_DEPTH (LANE_DEPTH)
   ) u_level3 (
     .clk               (clk),
-    .rst               (core_rst),
+    .rst               (level_reset[3]),
     .scan_en           (scan_en),
     .in_valid_a        (valid_a[3]),
     .in_walk_a         (walk_a[3]),
@@ -380,7 +389,7 @@ module harare_lpm #(
     .NEXT_DEPTH (LANE_DEPTH)
   ) u_level4 (
     .clk               (clk),
-    .rst               (core_rst),
+    .rst               (level_reset[4]),
     .scan_en           (scan_en),
     .in_valid_a        (valid_a[4]),
     .in_walk_a         (walk_a[4]),
@@ -409,7 +418,7 @@ module harare_lpm #(
     .WIDTH (WALK_WIDTH)
   ) u_rob0 (
     .clk           (clk),
-    .rst           (core_rst),
+    .rst           (rob_reset[0]),
     .alloc_valid   (alloc_valid[0]),
     .alloc_slot    (alloc_slot[0*5 +: 5]),
     .alloc_tag     (alloc_tag[0*6 +: 6]),
@@ -427,7 +436,7 @@ module harare_lpm #(
     .WIDTH (WALK_WIDTH)
   ) u_rob1 (
     .clk           (clk),
-    .rst           (core_rst),
+    .rst           (rob_reset[1]),
     .alloc_valid   (alloc_valid[1]),
     .alloc_slot    (alloc_slot[1*5 +: 5]),
     .alloc_tag     (alloc_tag[1*6 +: 6]),
@@ -445,7 +454,7 @@ module harare_lpm #(
     .WIDTH (WALK_WIDTH)
   ) u_rob2 (
     .clk           (clk),
-    .rst           (core_rst),
+    .rst           (rob_reset[2]),
     .alloc_valid   (alloc_valid[2]),
     .alloc_slot    (alloc_slot[2*5 +: 5]),
     .alloc_tag     (alloc_tag[2*6 +: 6]),
@@ -463,7 +472,7 @@ module harare_lpm #(
     .WIDTH (WALK_WIDTH)
   ) u_rob3 (
     .clk           (clk),
-    .rst           (core_rst),
+    .rst           (rob_reset[3]),
     .alloc_valid   (alloc_valid[3]),
     .alloc_slot    (alloc_slot[3*5 +: 5]),
     .alloc_tag     (alloc_tag[3*6 +: 6]),
@@ -545,7 +554,7 @@ module harare_lpm #(
     .answer_ecc      (cdc_ecc),
     .core_reset_seen (core_reset_seen),
     .clk             (clk),
-    .core_rst        (core_rst),
+    .core_rst        (table_reset),
     .exec_start      (exec_start),
     .exec_op         (exec_op),
     .exec_level      (exec_level),
@@ -562,7 +571,7 @@ module harare_lpm #(
     .BANKS (BANKS)
   ) u_table_ctl (
     .clk               (clk),
-    .rst               (core_rst),
+    .rst               (table_reset),
     .start             (exec_start),
     .op                (exec_op),
     .level             (exec_level),

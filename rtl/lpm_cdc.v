@@ -138,13 +138,14 @@ module lpm_cdc (
     if (core_rst) begin
       state <= IDLE;
       exec_start <= 1'b0;
+      watch_count <= 3'd0;
     end else begin
       exec_start <= 1'b0;
+      watch_count <= 3'd0;
       case (state)
         IDLE: begin
           if (pending) begin
             state <= WATCH;
-            watch_count <= 3'd0;
           end
         end
         WATCH: begin

@@ -98,6 +98,41 @@ module lpm_level #(
     end
   endgenerate
 
+  // Copy the operation fields
+  // Load a copy in every level each cycle rather than fan one register out to
+  // all SRAMs and arbiters. The table controller holds the fields from before
+  // op_valid until op_done, so the copy already matches when an operation is
+  // issued and no multicycle exception is needed.
+  reg op_write_copy;
+  reg [10:0] op_index_copy;
+  reg [38:0] op_wdata_copy;
+  reg [BANKS-1:0] op_bank_copy;
+  reg [BANKS-1:0] op_bank_decode;
+  integer target;
+
+  always @(*) begin
+    for (target = 0; target < BANKS; target = target + 1) begin
+      op_bank_decode[target] = op_bank == target[3:0];
+    end
+  end
+
+  always @(posedge clk) begin
+    op_write_copy <= op_write;
+    op_index_copy <= op_index;
+    op_wdata_copy <= op_wdata;
+    op_bank_copy <= op_bank_decode;
+  end
+
+  // Check the copies at each operation
+  always @(posedge clk) begin
+    if (op_valid) begin
+      assert (op_write_copy == op_write);
+      assert (op_index_copy == op_index);
+      assert (op_wdata_copy == op_wdata);
+      assert (op_bank_copy == op_bank_decode);
+    end
+  end
+
   // Arbitrate, queue and read each bank
   wire [BANKS*4-1:0] bank_grant;
   wire [BANKS*32-1:0] bank_entry;
@@ -114,7 +149,7 @@ module lpm_level #(
   generate
     for (bank = 0; bank < BANKS; bank = bank + 1) begin : g_bank
       wire [3:0] request;
-      wire op_request = op_valid & (op_bank == bank);
+      wire op_request = op_valid & op_bank_copy[bank];
       wire queue_busy;
       wire [3:0] first_lane;
       wire [3:0] second_lane;
@@ -148,8 +183,8 @@ module lpm_level #(
         .clk          (clk),
         .rst          (rst),
         .op_request   (op_request),
-        .op_write     (op_write),
-        .op_index     (op_index),
+        .op_write     (op_write_copy),
+        .op_index     (op_index_copy),
         .first_lane   (first_lane),
         .second_lane  (second_lane),
         .lane_index   (lane_index),
@@ -177,7 +212,7 @@ module lpm_level #(
         .request_lane       (head_lane),
         .request_waited     (head_waited),
         .request_context    (head_context),
-        .write_data         (op_wdata),
+        .write_data         (op_wdata_copy),
         .read_entry         (bank_entry[bank*32 +: 32]),
         .read_corrected     (bank_corrected[bank]),
         .read_uncorrectable (bank_uncorrectable[bank]),
