@@ -33,7 +33,7 @@
     "inc": ["tb"],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 10,
+    "seconds": 9,
     "plusargs": [
       "+test=workload",
       "+test=latency",
