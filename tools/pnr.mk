@@ -3,6 +3,14 @@
 PNR := laypnr
 PNR_FLAGS = -threads $(THREADS) -effort high -no_splash -exit
 
+# Tree options of the router's own: a 20 ps skew bound, which it otherwise spends on timing,
+# and buffers only, so that the SRAM branches taken off tree nets keep the clock's polarity
+export CTS_ARGS := -max_skew 20 -no_inverters
+
+# Post-route repair on extracted wires, sourced by the detailed routing stage
+PNR_HOOKS := tools/post_route.tcl
+export POST_DETAIL_ROUTE_TCL := tools/post_route.tcl
+
 # Run one flow script with its log and wall time: $(call pnr_run,SCRIPT)
 define pnr_run
 @mkdir -p $(FLOW_DIR)/logs

@@ -1,0 +1,90 @@
+# Simulation rules
+
+FOUR_STATE_DIR := build/four_state
+KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: four-state four-state-bad
+
+# List the RTL, the SRAM model and the kit's clock gate model
+$(FOUR_STATE_DIR)/files.f: design.json checks/four_state_tb.sv
+	@mkdir -p $(@D)
+	@{ echo "-Irtl"; \
+	  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'; \
+	  echo "models/fakeram7_2048x39.v"; \
+	  echo "-v $(KIT_CELL_MODELS)"; \
+	  echo "checks/four_state_tb.sv"; } > $@
+
+# Check that no output is unknown after both resets
+four-state: $(FOUR_STATE_DIR)/files.f
+	poppy sim -f $< --top four_state_tb --timescale 1ns/1ps --seed 1
+
+# Show the check failing when the resets are never applied
+four-state-bad: $(FOUR_STATE_DIR)/files.f
+	@if poppy sim -f $< --top four_state_tb --timescale 1ns/1ps --seed 1 +skip_reset; then \
+	    echo "four-state-bad: the check passed without reset"; exit 1; \
+	else echo "four-state-bad: the check fails without reset, as it must"; fi
+
+# Scan shift
+
+SCAN_DIR := build/scan
+SCAN_NETLIST ?= $(FLOW_DIR)/final.v
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+SCAN_BREAK_CHAIN ?= 9
+SCAN_NAME := $(basename $(notdir $(SCAN_NETLIST)))
+KIT_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_RVT_MODELS := $(sort $(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_*_RVT_*.v))
+LVT_MODELS := $(patsubst $(KIT_CELL_DIR)/%.v,$(SCAN_DIR)/lvt/%.v,$(subst _RVT_,_LVT_,$(KIT_RVT_MODELS)))
+SCAN_SIM = poppy sim -f $(1) --top scan_shift_tb -nospecify --timescale 1ns/1ps --seed 1 --threads 4 \
+  +chains=$(SCAN_CHAINS)
+
+.PHONY: scan-shift scan-shift-bad
+
+# Write a stage's netlist (SCAN_NETLIST=build/scan/placed.v)
+# The netlist is rewritten on every run and the database is never rebuilt, so a check does not start the layout flow.
+$(SCAN_DIR)/%.v: flow/write_netlist.tcl FORCE
+	@mkdir -p $(@D)
+	STAGE=$* STAGE_NETLIST=$@ $(PNR) $(PNR_FLAGS) -log $(SCAN_DIR)/$*_netlist.log flow/write_netlist.tcl > /dev/null \
+	  || { tail -n 20 $(SCAN_DIR)/$*_netlist.log; exit 1; }
+
+# Copy RVT models as LVT
+# The kit has RVT models only, and each LVT cell has the same function as its RVT twin.
+$(SCAN_DIR)/lvt/%.v:
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(KIT_CELL_DIR)/$(subst _LVT_,_RVT_,$*).v > $@
+
+# List the simulation files
+define scan_file_list
+@mkdir -p $(@D)
+@{ for file in $(KIT_RVT_MODELS) $(KIT_CELL_DIR)/empty.v $(LVT_MODELS); do echo "-v $$file"; done; \
+  echo "models/fakeram7_2048x39.v"; \
+  echo "$(1)"; \
+  echo "checks/scan_shift_tb.sv"; } > $@
+endef
+
+$(SCAN_DIR)/$(SCAN_NAME).f: $(SCAN_NETLIST) $(LVT_MODELS) checks/scan_shift_tb.sv
+	$(call scan_file_list,$(SCAN_NETLIST))
+
+$(SCAN_DIR)/$(SCAN_NAME)_broken.f: $(SCAN_DIR)/$(SCAN_NAME)_broken.v $(LVT_MODELS) checks/scan_shift_tb.sv
+	$(call scan_file_list,$<)
+
+# Break one chain
+$(SCAN_DIR)/$(SCAN_NAME)_broken.v: $(SCAN_NETLIST) $(SCAN_CHAINS) checks/break_scan_chain.py
+	@mkdir -p $(@D)
+	$(PYTHON) checks/break_scan_chain.py $(SCAN_NETLIST) $(SCAN_CHAINS) $@ --chain $(SCAN_BREAK_CHAIN)
+
+# Shift through every chain
+scan-shift: $(SCAN_DIR)/$(SCAN_NAME).f $(SCAN_CHAINS)
+	@echo "scan-shift: $(SCAN_NETLIST) against $(SCAN_CHAINS)"
+	bash -c 'set -o pipefail; $(call SCAN_SIM,$<) 2>&1 | tee $(SCAN_DIR)/$(SCAN_NAME).log'
+	@grep -qx "16 passed, 0 failed" $(SCAN_DIR)/$(SCAN_NAME).log \
+	  || { echo "scan-shift: no clean result line in $(SCAN_DIR)/$(SCAN_NAME).log"; exit 1; }
+
+# Show the broken chain failing
+scan-shift-bad: $(SCAN_DIR)/$(SCAN_NAME)_broken.f $(SCAN_CHAINS)
+	@echo "scan-shift-bad: $(SCAN_DIR)/$(SCAN_NAME)_broken.v, chain $(SCAN_BREAK_CHAIN) open"
+	@if bash -c 'set -o pipefail; $(call SCAN_SIM,$<) 2>&1 | tee $(SCAN_DIR)/$(SCAN_NAME)_broken.log'; then \
+	    echo "scan-shift-bad: the broken netlist passed"; exit 1; fi
+	@grep -q "^scan-shift: chain $(SCAN_BREAK_CHAIN) .*failed$$" $(SCAN_DIR)/$(SCAN_NAME)_broken.log \
+	  && grep -qx "15 passed, 1 failed" $(SCAN_DIR)/$(SCAN_NAME)_broken.log \
+	  || { echo "scan-shift-bad: the run did not fail on chain $(SCAN_BREAK_CHAIN) alone"; exit 1; }
+	@echo "scan-shift-bad: chain $(SCAN_BREAK_CHAIN) fails and the others pass, as they must"
