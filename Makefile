@@ -18,14 +18,26 @@ PYTHON := python3
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/sim.mk
+
+KLAYOUT := klayout
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 
 .PHONY: flow floorplan pdn place check-floorplan picture test-checks clean-flow FORCE
+.PHONY: layout cts route final gds final-picture check-layout
 
 flow: place picture check-floorplan
+layout: gds final-picture check-layout
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/placed.odb
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/routed.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
 
 # Stage inputs
 # Each stage reruns only when the checksums of its inputs change, the previous stage's included.
@@ -38,6 +50,10 @@ $(FLOW_DIR)/scan_swap.sum: flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_DIR)/taps.su
 $(FLOW_DIR)/global_place.sum: flow/global_place.tcl $(FLOW_COMMON) $(FLOW_DIR)/scan_swap.sum FORCE
 $(FLOW_DIR)/scan_stitch.sum: flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_DIR)/global_place.sum FORCE
 $(FLOW_DIR)/placed.sum: flow/place.tcl $(FLOW_COMMON) $(FLOW_DIR)/scan_stitch.sum FORCE
+$(FLOW_DIR)/cts.sum: flow/cts.tcl $(FLOW_COMMON) $(FLOW_DIR)/placed.sum FORCE
+$(FLOW_DIR)/global_route.sum: flow/global_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/cts.sum FORCE
+$(FLOW_DIR)/routed.sum: flow/detail_route.tcl $(PNR_HOOKS) $(FLOW_COMMON) $(FLOW_DIR)/global_route.sum FORCE
+$(FLOW_DIR)/final.sum: flow/final.tcl $(FLOW_COMMON) $(FLOW_DIR)/routed.sum FORCE
 
 # Rewrite a checksum file only when its content changes
 $(FLOW_DIR)/%.sum:
@@ -73,6 +89,44 @@ $(FLOW_DIR)/placed.odb: $(FLOW_DIR)/placed.sum | $(FLOW_DIR)/scan_stitch.odb
 	$(call pnr_run,place)
 	@cat $(FLOW_DIR)/reports/place.rpt
 
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sum | $(FLOW_DIR)/placed.odb
+	$(call pnr_run,cts)
+	@cat $(FLOW_DIR)/reports/cts.rpt
+
+$(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.sum | $(FLOW_DIR)/cts.odb
+	$(call pnr_run,global_route)
+	@cat $(FLOW_DIR)/reports/global_route.rpt
+
+$(FLOW_DIR)/routed.odb: $(FLOW_DIR)/routed.sum | $(FLOW_DIR)/global_route.odb
+	$(call pnr_run,detail_route)
+	@cat $(FLOW_DIR)/reports/route.rpt
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sum | $(FLOW_DIR)/routed.odb
+	$(call pnr_run,final)
+	@cat $(FLOW_DIR)/reports/final.rpt
+
+# Merge the cells' GDS into the routed layout
+# The LEFs are named by full path, so the vias resolve wherever the DEF lies.
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lef_files=$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
+	  -rd "cell_gds=$(CELL_GDS)"
+
+# Picture of the final layout
+final-picture: $(FLOW_DIR)/final.png
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.6 \
+	  $(OPENROAD) flow/picture.tcl
+
+# Layout reports of the final design
+check-layout: $(FLOW_DIR)/final.odb
+	$(PYTHON) checks/clock_trunk.py $(FLOW_DIR)/final.def
+	$(PYTHON) checks/reserved_tracks.py $(FLOW_DIR)/final.def --lef $(TECH_LEF) \
+	  --tracks $(FLOW_DIR)/reserved_m7_tracks.txt
+	$(PYTHON) checks/slvt_share.py $(FLOW_DIR)/final.v
+	$(PYTHON) checks/clock_skew.py $(FLOW_DIR)/reports/final_clock.tsv
+
 # Picture of the placed layout
 picture: $(FLOW_DIR)/placed.png
 
@@ -95,9 +149,47 @@ test-checks:
 	@echo "test-checks: floorplan, bad case"
 	@if CHECK_DEF=tests/cases/floorplan_bad.def CHECK_CHAINS=tests/cases/floorplan_bad_chains.txt \
 	  $(OPENROAD) checks/floorplan.tcl; then echo "test-checks: FAIL, the bad case passed"; exit 1; fi
-	@echo "test-checks: PASS, both checks fail on their bad inputs"
+	@echo "test-checks: clock trunk, trunk wire on M2 and M3"
+	@if $(PYTHON) checks/clock_trunk.py tests/cases/clock_trunk_bad.def; then \
+	  echo "test-checks: FAIL, the bad case passed"; exit 1; fi
+	@echo "test-checks: SLVT share, two of three cells SLVT"
+	@if $(PYTHON) checks/slvt_share.py tests/cases/slvt_share_bad.v; then \
+	  echo "test-checks: FAIL, the bad case passed"; exit 1; fi
+	@echo "test-checks: clock skew, a port register 41 ps early"
+	@if $(PYTHON) checks/clock_skew.py tests/cases/clock_skew_bad.tsv; then \
+	  echo "test-checks: FAIL, the bad case passed"; exit 1; fi
+	@echo "test-checks: PASS, every check fails on its bad input"
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+# Continuous integration
+# The function checks run beside the layout; every step runs, and the summary counts the failures.
+CI_DIR := $(BUILD)/ci
+SIGNOFF := signoff run signoff/harare_lpm.toml
+
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	$(MAKE) -j3 grade
+	@( $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 --out $(CI_DIR)/function \
+	   > $(CI_DIR)/function.log 2>&1; echo $$? > $(CI_DIR)/function.rc ) &
+	@bash checks/ci_steps.sh \
+	  "layout:$(MAKE) layout" \
+	  "early:$(SIGNOFF) --early $(FLOW_DIR)/placed.def --out $(CI_DIR)/early" \
+	  "floorplan:$(MAKE) check-floorplan" \
+	  "layout-reports:$(MAKE) check-layout" \
+	  "route-gate:$(PYTHON) checks/route_gate.py $(FLOW_DIR)/reports/final.rpt signoff/pending" \
+	  "checks-fail-on-bad-input:$(MAKE) test-checks grade-check four-state-bad scan-shift-bad && ! $(PYTHON) checks/route_gate.py tests/cases/route_gate_bad.rpt signoff/pending" \
+	  "four-state:$(MAKE) four-state" \
+	  "scan-shift:$(MAKE) scan-shift" \
+	  "equivalence:$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/final.v" \
+	  "function:while [ ! -f $(CI_DIR)/function.rc ]; do sleep 20; done; tail -n 30 $(CI_DIR)/function.log; exit \$$(cat $(CI_DIR)/function.rc)"
+
+# Rebuild every stage from a clean checkout and run the whole sign-off
+signoff: layout
+	$(MAKE) check-floorplan check-layout four-state scan-shift
+	$(SIGNOFF) -j 4
+
+.PHONY: ci signoff

@@ -12,11 +12,95 @@ proc read_timing_setup {} {
   set_dont_use $::dont_use
 }
 
-proc open_stage {name} {
+proc read_corner_libraries {} {
+  define_corners ss ff
+  foreach file $::liberty_files {
+    read_liberty -corner ss $file
+  }
+  foreach file $::liberty_files_fast {
+    read_liberty -corner ff $file
+  }
+}
+
+proc open_stage {name {corners ss}} {
   puts "== open $name"
-  read_libraries
+  if {[llength $corners] > 1} {
+    read_corner_libraries
+  } else {
+    read_libraries
+  }
   read_db $::flow_dir/$name.odb
   read_timing_setup
+}
+
+proc buffer_tree_nets {port {through_gates 1}} {
+  # Return the nets of a port's buffer tree as trunk and leaf lists
+  # A leaf net reaches a register, clock gate or macro; a trunk net drives only tree buffers.
+  # Branches behind clock gates are followed too.
+  set trunk {}
+  set leaf {}
+  set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set is_leaf 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set output [[$iterm getInst] findITerm Y]
+      set gated [[$iterm getInst] findITerm GCLK]
+      if {[regexp $::buffer_pattern [$master getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+        continue
+      }
+      set is_leaf 1
+      if {$through_gates && [[$iterm getMTerm] getName] eq "CLK" && $gated ne "NULL" && [$gated getNet] ne "NULL"} {
+        lappend queue [$gated getNet]
+      }
+    }
+    if {$is_leaf} {
+      lappend leaf $net
+    } else {
+      lappend trunk $net
+    }
+  }
+  return [list $trunk $leaf]
+}
+
+proc connect_supplies {} {
+  # Join the supply pins of cells added since the grid, since the rules do not stay with the database
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+
+  # Join fill cells by hand, which global_connect passes by
+  # The supply nets are held dont_touch, so the hold is lifted while they are joined.
+  set block [ord::get_db_block]
+  set supply [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+  set held {}
+  foreach net [dict values $supply] {
+    lappend held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {[dict exists $supply $type] && [$iterm getNet] eq "NULL"} {
+        $iterm connect [dict get $supply $type]
+        incr joined
+      }
+    }
+  }
+  foreach net [dict values $supply] hold $held {
+    $net setDoNotTouch $hold
+  }
+  puts "connect_supplies: $joined fill cell supply pins joined"
 }
 
 proc save_stage {name} {

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set def_file [setting_from_env PICTURE_DEF $flow_dir/placed.def]
 set image_file [setting_from_env PICTURE_PNG $flow_dir/placed.png]
+set resolution [setting_from_env PICTURE_RESOLUTION 0.25]
 
 # Read the layout
 read_lef $tech_lef
@@ -18,5 +19,5 @@ set options {}
 foreach control {Nets/Power Nets/Ground Blockages/Routing} {
   lappend options -display_option [list $control false]
 }
-save_image -resolution 0.25 {*}$options $image_file
+save_image -resolution $resolution {*}$options $image_file
 puts "picture: wrote $image_file from $def_file"

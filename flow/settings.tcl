@@ -148,3 +148,40 @@ set repair_setup_margin 0.0
 set max_utilization 70
 set port_buffer_distance 20.0
 set tap_reach 30.0
+
+# Fast corner for hold, from the same derived set
+set liberty_files_fast {}
+foreach vt $liberty_vts {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    lappend liberty_files_fast {*}[glob -nocomplain -directory $liberty_dir asap7sc7p5t_${group}_${vt}_FF_*.lib*]
+  }
+}
+lappend liberty_files_fast {*}[glob -nocomplain -directory $liberty_dir ${sram_master}*FF*.lib]
+
+# Clock tree
+# Only buffers build the tree, so a branch taken off a tree net keeps the clock's polarity.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+set trunk_layers M6-M7
+set trunk_ndr_layer M6
+set sram_clock_pin clk
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_driver BUFx16f_ASAP7_75t_L
+set sram_pin_cluster 30.0
+set register_clock_pattern {^(SDF|DFF|DHL|DLL|ICG)}
+set hold_margin 15
+
+# Routing
+set route_layer_adjustment 0.20
+set route_hold_margin 10
+
+# Fill
+# Gaps beside LVT cells take LVT fill, so every flavour's fill cells are listed.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
