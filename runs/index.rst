@@ -1,0 +1,59 @@
+Runs
+====
+
+Each row is a run that decided something. Its record beside this file gives the
+cause, the fix and the report lines. Slack is at SS with the aging derates and
+uncertainty, in ps. Area is the standard-cell and macro area reported by the stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 10 10 10 10 10 14
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `r01 <r01_trial_synthesis.rst>`_
+     - synthesis, BANKS 6, 7, 8
+     - see record
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 114,765 at 6
+   * - `r02 <r02_placement_outline.rst>`_
+     - placement, 578.88 x 466.56 um
+     - -148
+     - -13,500
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+   * - `r02 <r02_placement_outline.rst>`_
+     - placement, 527.04 x 423.36 um
+     - -9.1
+     - -60
+     - not timed
+     - not routed
+     - not routed
+     - 122,080
+   * - `r03 <r03_root_stage.rst>`_
+     - detailed routing, without the root stage
+     - +53.3
+     - 0
+     - -1.9
+     - 0
+     - not counted
+     - 124,232
+   * - `r04 <r04_first_route.rst>`_
+     - GDS, run G (frozen RTL)
+     - +26.1
+     - 0
+     - +12.7 (FF)
+     - 0
+     - 0
+     - 124,098
