@@ -49,7 +49,7 @@ First review
        row.
      - serious
      - ``BANKS`` is chosen from 6 to 8. At 7 the odd bank alternates between
-       rows by level. Channels of about 15 um hold the SRAM clock drivers and
+       rows by level. Channels of 20 um hold the SRAM clock drivers and
        address repeaters at their outer ends. Trial synthesis gave more than
        80,000 cells at every size, so ``BANKS`` is 6, with 15 macros in each
        row (Harare-LPM Specification, section Size), and these floorplan
@@ -65,8 +65,10 @@ First review
      - Each blockage is one minimum-width wire, 0.032 um. No block shape on
        M7 is wider than the minimum, so clock non-default rules go on M6
        only.
-     - First routed run (M7 use, router DRC) and the reserved-track count,
-       seen to fail on a DEF with a shape on a reserved track
+     - The reserved-track count finds no shape on a reserved track in the
+       routed DEF of the layout flow at commit 28600ef, with 0 router
+       violations. It fails on a DEF with a shape on a reserved track, one
+       of the project's check cases.
    * - R5
      - With a balanced tree of about 408 ps, ``req_ready`` was computed 31 ps
        short of its 390 ps output budget, and an early clock branch for the
@@ -76,8 +78,9 @@ First review
        the insertion delay cancels. An early branch would break the 30 ps
        limit on port register skew. The top balances to the block's
        insertion delay instead.
-     - Port slack at SS and FF in the first routed sign-off, and the port
-       register skew check
+     - The port register skew check, which puts the farthest port register
+       16.5 ps from the mean at SS (layout reports, final stage at commit
+       28600ef), and port slack in the first routed sign-off
    * - R6
      - A stride-8 base with nonzero low bits, in a root pointer or an entry,
        indexed into another array and returned a wrong next hop with status
@@ -109,15 +112,17 @@ First review
      - minor
      - South pins only within the bottom row's channel x ranges, and ``clk``
        at a central channel with the root buffer at its outer end.
-     - Floorplan check of pin positions, and the electrical check of a
-       buffer at each port
+     - The floorplan check (``make check-floorplan``), which finds the
+       south pins only within the bottom row's channel x ranges, and the
+       electrical check of a buffer at each port
    * - R10
      - The plan called 1.5 mW the SRAM's own figure, but the kit's Liberty
        gives 1.345 pJ on each clock edge, about 3.1 mW per macro at 1.15 GHz,
        which sign-off uses.
      - minor
      - The stricter figure is stated and the grid is sized for it.
-     - Sign-off IR drop
+     - The grid is sized for the kit's SRAM figure. Sign-off IR drop is
+       pending.
 
 The first review found no deadlock with every queue and reorder buffer full,
 and confirmed the latency of 22 cycles.

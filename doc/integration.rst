@@ -13,10 +13,9 @@ Outline and placement
 =====================
 
 The block is built with six banks at each trie level, which puts 30 SRAM
-macros in two rows of 15. The first outline is 578.88 x 466.56 um with the
-origin at its lower left corner. It is set again at RTL freeze from the
-measured cell area, in whole steps of 8.64 um, and the LEF abstract then gives
-the final figure.
+macros in two rows of 15. The outline is 527.04 x 423.36 um (61 x 49 steps of
+8.64 um) with the origin at its lower left corner, as set at RTL freeze. The
+LEF abstract gives the exact figure.
 
 Place the block in orientation R0, with its origin on the top's 8.64 um grid.
 That grid is a whole number of sites, rows and M4 to M9 pitches, so the
@@ -65,7 +64,7 @@ Reserved M7 tracks
 ==================
 
 The block keeps every third M7 track free for the top, at x = 0.016 + 0.192 k
-um from the block origin, for k = 0 to 3014 on the first outline. A script
+um from the block origin, for k = 0 to 2744 (2,745 tracks). A script
 writes the list from the outline when the floorplan is built, and it is handed
 over with the views. Add the block's x position to each entry to get the top's
 coordinates.
@@ -89,25 +88,30 @@ its M9 pins. Drops add through the hierarchy, so this share counts against
 the chip's budget, and the top's drop from the bumps to the block's pins must
 fit in what is left. The 30 SRAMs draw about 3.1 mW each at 1.15 GHz on the
 kit's figures, not the 1.5 mW that the requirements assume, so plan the top's
-grid on the measured figures below. Figures that rest on the SRAM's
-typical-only view are estimates.
+grid on the figures below. Figures that rest on the SRAM's typical-only view
+are estimates.
 
-Measured power and drop figures go in the table below.
+The table gives the layout flow's own static estimate at placement, at SS with
+the tool's default activity (layout flow at commit 28600ef). It is an estimate
+only. Sign-off's figures, from the activity of the testbench's ``workload``
+run, are pending and will be added to the table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - Item
-     - Measured
-   * - Block power at 1.15 GHz, workload activity (mW)
-     -
-   * - Of which SRAM macros (mW, estimate)
-     -
+     - Layout flow estimate
+     - Sign-off
+   * - Block power at 1.15 GHz (mW)
+     - 265
+     - pending
    * - Static IR drop on VDD, from the M9 pins (% of supply)
-     -
+     - 1.31
+     - pending
    * - Static IR drop on VSS, from the M9 pins (% of supply)
-     -
+     - 1.31
+     - pending
 
 Clocks
 ======
@@ -119,7 +123,9 @@ block's insertion delay cancels at its ports only if the top balances to it.
 Balance the top's tree so that the clock reaches the block's ``clk`` pin
 earlier than the neighbours' registers by the block's insertion delay.
 
-The measured insertion delays go in the table below.
+Balance the top to the insertion delays in the table. They are the mean
+arrival at the block's registers, measured from the clock pin by the layout
+reports of the final stage (layout flow at commit 28600ef).
 
 .. list-table::
    :header-rows: 1
@@ -129,11 +135,11 @@ The measured insertion delays go in the table below.
      - Insertion delay at SS (ps)
      - Insertion delay at FF (ps)
    * - ``clk``, mean arrival at the registers
-     -
-     -
+     - 392.9
+     - 243.7
    * - ``pclk``, mean arrival at the registers
-     -
-     -
+     - 197.6
+     - 121.4
 
 Port budgets
 ============

@@ -581,27 +581,31 @@ Floorplan
 Outline
 -------
 
-The die starts at 578.88 x 466.56 um with its origin at 0,0. Both sides are
-whole steps of 8.64 um (67 and 54 steps), the least common multiple of the
-placement site (0.054 um), the row (0.27 um) and the M6 to M9 pitches (0.064 and
-0.08 um). The ratio is 1.24, close to 5:4. The core is inset by 2.16 um (eight
-rows), which leaves a core of 574.56 x 462.24 um, or about 265,585 um2.
+The die is 527.04 x 423.36 um with its origin at 0,0. Both sides are whole
+steps of 8.64 um (61 and 49 steps), the least common multiple of the placement
+site (0.054 um), the row (0.27 um) and the M6 to M9 pitches (0.064 and
+0.08 um). The ratio is 1.245, close to 5:4. The core is inset by 2.16 um
+(eight rows), which leaves a core of 522.72 x 419.04 um, or about
+219,040 um2.
 
-At ``BANKS`` = 6 the 30 macros take 30 x 20.33 x 166.6 = 101,609 um2, 38% of
-the core. Trial synthesis gives 114,765 um2 with the macros (see `Size`_),
-which is 43% of this core. The first outline is kept for now. At RTL freeze
-the outline is set from the measured area for 56% utilization with macros
-included, in steps of 8.64 um and close to 5:4, and the width of the macro
-rows limits how far it can shrink (see `Macro rows`_). Each step of width
-changes the core by about 3,990 um2, which holds about 2,240 um2 of cells at
-56%.
+The outline is set from the area that synthesis measured (see
+`RTL freeze`_), for 56% utilization with the macros included. The 30 macros
+take 30 x 20.33 x 166.6 = 101,609 um2, 46% of the core. The floorplan check
+(``make check-floorplan``) measures 56.2% of the core on the placed design,
+counting cells, taps and macros.
+
+The starting outline of 578.88 x 466.56 um was sized for 40 macros. On it
+placement gave a worst slack of -148 ps at SS, against -9.1 ps on the present
+outline, because the table write data and the core reset had to cross the
+wider die (runs record r02, placement on the starting outline and on the
+outline for 56%).
 
 Macro rows
 ----------
 
 The macros stand in two rows, one flush with the core's top edge and one
-flush with its bottom edge. The band between them is 462.24 - 2 x 166.6 =
-129.04 um tall, or about 74,140 um2, and holds all the logic.
+flush with its bottom edge. The band between them holds all the logic, and is
+85.8 um tall, or about 44,850 um2 across the core.
 
 Each level owns a column strip of the die, level 0 at the west. It puts half
 its banks in each row, so at ``BANKS`` = 6 each level has three macros in each
@@ -631,14 +635,19 @@ widest channels.
    * - Row
      - about 507.3
    * - Core width
-     - 574.56
+     - 522.72
    * - Spare, split between the two ends of the row
-     - about 67.2
+     - about 15.4
 
-The floorplan stage of the flow at ``BANKS`` = 6 reports channels of 20.000 um
-and 67.246 um spare in each row. With channels of 16.16 um the rows would need
-about 469 um, gaps included, and that is the least core width that an outline
-at RTL freeze can have at ``BANKS`` = 6.
+The floorplan stage of the layout flow at commit 28600ef reports channels of
+20.000 um, 15.406 um spare in each row and a band of 85.800 um. The level
+strips start at x = 9.5, 110.9, 212.4, 314.0 and 415.5 um. With channels of 16.16 um the rows
+would need about 469 um, gaps included, which is the least core width at
+``BANKS`` = 6.
+
+Macros that stand back to back are kept 0.1 um apart. Closer backs leave their
+M4 obstructions 0.028 um apart, and routing reported spacing errors between
+them.
 
 A level strip is then 3 x 20.33 + 2 x 20, about 101 um wide. At ``BANKS`` = 8
 a row would hold 20 macros and need about 568 um with the narrowest channels.
@@ -650,9 +659,12 @@ chosen from 6 to 8.
 
 The channels hold rows of cells. The SRAM clock and address pins lie about
 160 um from the band, too far for an unbuffered wire from the band to meet
-the 45 ps and 70 ps transition limits, so the SRAM clock drivers and the address repeaters sit at the
-channel's outer end. The capture registers and the stages that launch the SRAM
-inputs sit at the channel's mouth on the band.
+the 45 ps and 70 ps transition limits, so the SRAM clock drivers and the
+address repeaters sit at the channel's outer end. The capture registers and
+the stages that launch the SRAM inputs sit at the channel's mouth on the band.
+Beyond a mouth of 20 um each channel carries a soft placement blockage, which
+keeps the placer's ordinary logic out but still lets repair and the clock tree
+put drivers and repeaters there.
 
 Orientation
 -----------
@@ -668,9 +680,10 @@ Band
 ----
 
 Logic flows west to east through the band. The request registers and the root
-table are at the west end, each level's lane queues, arbiters and crossbar lie
-under its own strip, and the reorder buffers and result registers are at the
-east end. The APB logic and the crossing sit at the band's south side near
+table are at the west end, and the port registers are fenced within the first
+40 um of the band. Each level's lane queues, arbiters and crossbar lie under
+its own strip, and the reorder buffers and result registers are at the east
+end. The APB logic and the crossing sit at the band's south side near
 the middle.
 
 Pins
@@ -708,7 +721,7 @@ Reserved M7 tracks
 The top routes its own traffic across the block on every third M7 track. M7
 tracks run vertically at x = 0.016 + 0.064 i um from the block origin, and the
 reserved ones are i = 0, 3, 6 and so on, at x = 0.016 + 0.192 k um. Across
-578.88 um that is 3,015 reserved tracks out of 9,045. A script writes the list
+527.04 um that is 2,745 reserved tracks out of 8,235. A script writes the list
 from the outline. Because 8.64 um is a whole number of 0.192 um steps, the
 list stays valid as long as the block origin lies on the top's 8.64 um grid.
 
@@ -744,20 +757,70 @@ is an estimate.
 Clock tree
 ==========
 
-The ``clk`` pin is at a central channel of the bottom row. The root buffer
-sits at the channel's outer end and drives:
+The ``clk`` pin is at a central channel of the bottom row. Each root buffer,
+that of ``clk`` and that of ``pclk``, sits at its clock pin. The ``clk`` root
+drives:
 
 #. an M7 riser up that channel into the band
 #. an M6 spine along the band's centre line, west to east
-#. M7 risers from the spine into each level's register groups, and up the
-   channels to the SRAM clock drivers at the rows' outer edges
+#. M7 risers from the spine into each level's register groups
+
+The tree is built for the registers only. The SRAM clock pins are taken off
+the tree before it is built, and each channel then gets a branch of its own.
+The branch has a buffer at the channel's mouth, a repeater halfway up the M7
+riser and one driver for each macro at the row's outer end. It is fed from one
+tree level above the nearest leaf driver.
 
 Everything from the root through the last buffer level above the leaf drivers
-is trunk, and at least 90% of the trunk wire must lie on M6 and M7. ``pclk``
-follows the same rule on its small tree. Port budgets count from the mean
-arrival, so the insertion delay needs no early branch for the ports, and the
-port registers stay within 30 ps of the mean. The measured insertion delay is
-given to the top in the Harare-LPM Integration Notes.
+is trunk, and at least 90% of the trunk wire must lie on M6 and M7. The trunks
+of both trees are held to M6 and M7, with a double-spacing rule on M6 only
+(see `Reserved M7 tracks`_). Port budgets count from the mean arrival, so the
+insertion delay needs no early branch for the ports, and the port registers
+must stay within 30 ps of the mean.
+
+The table gives the tree as measured by the layout reports (``make
+check-layout``) on the final stage of the layout flow at commit 28600ef. Delays
+are in ps and count from the clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - ``clk``
+     - ``pclk``
+   * - Trunk wire on M6 and M7 (at least 90%)
+     - 98.1%
+     - 99.0%
+   * - Insertion delay at SS, mean at the registers
+     - 392.9
+     - 197.6
+   * - Insertion delay at FF, mean at the registers
+     - 243.7
+     - 121.4
+   * - Register skew at SS
+     - 31.7
+     - 3.5
+   * - Register skew at FF
+     - 23.3
+     - 1.8
+   * - Mean arrival at the SRAM clock pins at SS
+     - 426.5
+     - no SRAM
+   * - Mean arrival at the SRAM clock pins at FF
+     - 269.6
+     - no SRAM
+   * - Farthest port register from the mean at SS (at most 30)
+     - 16.5
+     - 2.4
+   * - Farthest port register from the mean at FF (at most 30)
+     - 12.9
+     - 0.9
+
+The SRAM clock pins see their edge 27 to 34 ps after the register mean, so
+hold at the SRAM inputs, and not setup, is the tighter check on the paths into
+the macros. The insertion delays are handed to the top in the Harare-LPM
+Integration Notes, section Clocks.
 
 Size
 ====
@@ -824,15 +887,58 @@ with six banks at each level and 30 SRAM macros in two rows of 15. The counts
 are above the first estimate because every register is kept for the checks
 and the lane queues hold ten walks where the estimate assumed eight.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 51b1467 with ``BANKS`` = 6. The table gives
+synthesis of the frozen RTL (``make synth``), counted as in `Size`_, and the
+utilization that the floorplan check (``make check-floorplan``) measures on
+its placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Frozen RTL
+   * - Cells
+     - 93,734
+   * - Cells without buffers
+     - 91,719
+   * - Flops
+     - 21,886
+   * - SRAM macros
+     - 30
+   * - Area with macros (um2)
+     - 114,941
+   * - Utilization of the core, with taps and macros
+     - 56.2%
+
 Scan
 ====
 
 The block has 16 scan chains of mux-D scan flops: chains 0 to 14 on ``clk``
 and chain 15 on ``pclk``. A chain never mixes clocks, and never ends on a
 synchroniser's first stage. Its order is chosen by placement. Clock gates are
-enabled by ``scan_en`` through their test enable. With the 21,587 flops of
-trial synthesis at ``BANKS`` = 6, nearly all on ``clk``, a chain holds about
-1,440 flops, and one load takes about 14.4 us at 100 MHz.
+enabled by ``scan_en`` through their test enable.
+
+The layout flow at commit 28600ef stitches the 21,886 scan flops of the frozen
+RTL as follows. One load takes about 14.5 us at 100 MHz. The scan shift
+simulation shifts two patterns through every chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Chains
+     - Clock
+     - Flops in each chain
+   * - 0 to 14
+     - ``clk``
+     - 1,449 or 1,450
+   * - 15
+     - ``pclk``
+     - 148
 
 Verification
 ============
@@ -882,29 +988,61 @@ sides, macro orientation, keep-outs, routing layers, the scan chain flush, the
 four-state reset check, flat timing, the clock-trunk layer share, the
 reserved-track count, the SLVT share, skew and insertion delay.
 
-Placement
-=========
+Layout results
+==============
 
 Placed timing at SS, with scan flops, clock gates, derates and uncertainty,
 must come within about 5% of the period (a worst slack of -43 ps or better)
-before the trial netlist is taken as done. Measured placement figures go in
-the table below.
+before the netlist is taken as done. The figures below are the flow's own
+timing on extracted wires from the layout flow at commit 28600ef, not
+sign-off's. Setup is at SS and hold at FF.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Item
-     - Placed
+   * - Stage
+     - Worst setup slack at SS (ps)
+   * - Placement, before the clock tree
+     - -36.9
+   * - Clock tree
+     - +1.8
+   * - Global routing
+     - +20.1
+   * - Final, after detailed routing and repair
+     - +26.1
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item at the final stage
+     - Measured
    * - Outline (um)
-     -
-   * - Utilization
-     -
-   * - Standard-cell area (um2)
-     -
-   * - Worst setup slack at SS (ps)
-     -
+     - 527.04 x 423.36
+   * - Area with macros (um2)
+     - 124,098 (57% of the core)
    * - Total negative slack at SS (ps)
-     -
+     - 0
+   * - Worst hold slack at FF (ps)
+     - +12.7
+   * - Router violations
+     - 0
+   * - Global-route overflow
+     - 0
+   * - Slew, capacitance and fanout violations, with and without
+       ``scan_en`` case analysis
+     - 0
    * - SLVT share of cells
-     -
+     - 0%
+   * - Shapes on reserved M7 tracks
+     - 0
+
+Global routing ends with 7 to 10 gcell edges above the 20% adjusted capacity,
+all with free tracks, and no edge overflows. The SLVT share and the reserved
+tracks are counted by the layout reports (``make check-layout``).
+
+The scan-enable tree is repaired with its case analysis lifted, once after the
+clock tree and again after global routing. Repair with ``scan_en`` held
+constant never sees the slew on that tree, and it had left 23,101 enable pins
+at up to 141 ps.
