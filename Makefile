@@ -193,3 +193,23 @@ signoff: layout
 	$(SIGNOFF) -j 4
 
 .PHONY: ci signoff
+
+# Timing with the top level's wires on the reserved tracks
+# The recipe reads the final stage as it stands and never rebuilds it, and prints the figures before it fails.
+COUPLING_DIR ?= $(BUILD)/coupling
+COUPLING_SCALE ?= 2
+export COUPLING_DIR COUPLING_SCALE
+
+reserved-coupling:
+	@mkdir -p $(COUPLING_DIR)
+	@echo "reserved-coupling: started, couplings to the top's wires scaled by $(COUPLING_SCALE) for setup"
+	@start=$$(date +%s); \
+	$(PNR) $(PNR_FLAGS) -log $(COUPLING_DIR)/reserved_coupling.log flow/reserved_coupling.tcl > /dev/null; \
+	status=$$?; \
+	if [ -f $(COUPLING_DIR)/reserved_coupling.rpt ]; then cat $(COUPLING_DIR)/reserved_coupling.rpt; \
+	else tail -n 20 $(COUPLING_DIR)/reserved_coupling.log; fi; \
+	grep -E "^(Error|\[ERROR)" $(COUPLING_DIR)/reserved_coupling.log; \
+	echo "reserved-coupling: done in $$(( $$(date +%s) - start )) s, exit $$status"; \
+	exit $$status
+
+.PHONY: reserved-coupling

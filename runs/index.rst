@@ -57,3 +57,11 @@ uncertainty, in ps. Area is the standard-cell and macro area reported by the sta
      - 0
      - 0
      - 124,098
+   * - `r05 <r05_reserved_coupling.rst>`_
+     - extraction with the reserved tracks filled, coupling x2
+     - -69.0
+     - -274.6
+     - +3.7 (x1, FF)
+     - 0
+     - 0
+     - 124,098

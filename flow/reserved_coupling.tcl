@@ -1,0 +1,438 @@
+# Timing with wires on the reserved tracks
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] open.tcl]
+
+set coupling_dir [setting_from_env COUPLING_DIR build/coupling]
+set coupling_scale [setting_from_env COUPLING_SCALE 2]
+set top_net_name top_reserved_m7
+file mkdir $coupling_dir
+file delete -force $coupling_dir/reserved_coupling.rpt
+
+open_stage final {ss ff}
+set ::clock_tree_built 1
+
+# Read the reserved track list
+set track_file [open $reserved_list]
+set track_xs {}
+foreach line [split [read $track_file] \n] {
+  if {[regexp {^\s*([0-9]+)\s+([0-9.]+)\s*$} $line -> index x]} {
+    lappend track_xs $x
+  } elseif {![regexp {^\s*(#.*)?$} $line]} {
+    error "unparsed line in $reserved_list: $line"
+  }
+}
+close $track_file
+if {[llength $track_xs] == 0} {
+  error "no tracks in $reserved_list"
+}
+puts "reserved_coupling: [llength $track_xs] reserved $reserved_layer tracks"
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set layer [[ord::get_db_tech] findLayer $reserved_layer]
+set wire_width [$layer getWidth]
+set wire_spacing [$layer getSpacing]
+if {$wire_width != round($reserved_width * $dbu)} {
+  error "$reserved_layer default width [expr {double($wire_width) / $dbu}] um differs from the reserved width $reserved_width um"
+}
+set die [$block getDieArea]
+set track_step [expr {round($reserved_pitch * $reserved_every * $dbu)}]
+set track_first [expr {round($reserved_offset * $dbu)}]
+
+# Record a shape that reaches a reserved track within spacing
+# Blocked spans are kept by track index as y ranges in database units.
+proc block_span {xmin ymin xmax ymax} {
+  set reach [expr {$::wire_width / 2 + $::wire_spacing}]
+  set first [expr {int(ceil(double($xmin - $reach - $::track_first) / $::track_step))}]
+  set last [expr {int(floor(double($xmax + $reach - $::track_first) / $::track_step))}]
+  for {set index [expr {max($first, 0)}]} {$index <= $last} {incr index} {
+    set x [expr {$::track_first + $index * $::track_step}]
+    if {$xmax > $x - $reach && $xmin < $x + $reach} {
+      dict lappend ::blocked $index [list [expr {$ymin - $::wire_spacing}] [expr {$ymax + $::wire_spacing}]]
+    }
+  }
+}
+
+# Record the layer's part of a placed via
+# The via's whole outline also holds the lower layer's enclosure, which reaches across the neighbouring tracks.
+proc block_via {via xmin ymin} {
+  set outline [$via getBBox]
+  set dx [expr {$xmin - [$outline xMin]}]
+  set dy [expr {$ymin - [$outline yMin]}]
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] eq $::layer} {
+      block_span [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]
+    }
+  }
+}
+
+# Collect supply shapes on the layer
+set blocked [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        block_via $via [$box xMin] [$box yMin]
+      } elseif {[$box getTechLayer] eq $layer} {
+        block_span [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+}
+puts "reserved_coupling: [dict size $blocked] tracks meet supply shapes"
+
+# Collect macros with geometry on the layer
+set macro_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set on_layer 0
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] eq $layer} {
+      set on_layer 1
+    }
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $layer} {
+          set on_layer 1
+        }
+      }
+    }
+  }
+  if {$on_layer} {
+    set box [$inst getBBox]
+    block_span [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    incr macro_count
+  }
+}
+puts "reserved_coupling: $macro_count macros with $reserved_layer geometry"
+
+# Collect signal wires on the layer, and the nets that use it
+set layer_nets {}
+set shape_itr [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  set on_layer 0
+  $shape_itr begin $wire
+  while {[$shape_itr next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      block_via $via [$shape xMin] [$shape yMin]
+    } elseif {[$shape getTechLayer] eq $layer} {
+      set on_layer 1
+      block_span [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+    }
+  }
+  if {$on_layer} {
+    lappend layer_nets [$net getName]
+  }
+}
+puts "reserved_coupling: [llength $layer_nets] signal nets on $reserved_layer, [dict size $blocked] tracks with shapes in reach"
+
+# Draw the top-level wires
+# Each piece is a net of its own with a port at its south end, because the extraction refuses a net whose metal reaches no pin.
+# A blocked span cuts the wire, and pieces shorter than the layer's minimum area are left out.
+set min_length [expr {round([$layer getArea] / $wire_width)}]
+set half [expr {$wire_width / 2}]
+set piece_count 0
+set cut_count 0
+foreach x_um $track_xs {
+  set x [expr {round($x_um * $dbu)}]
+  set index [expr {($x - $track_first) / $track_step}]
+  if {$x != $track_first + $index * $track_step} {
+    error "track at $x_um um is off the reserved pitch"
+  }
+  set spans {}
+  if {[dict exists $blocked $index]} {
+    set spans [lsort -integer -index 0 [dict get $blocked $index]]
+    incr cut_count
+  }
+  set bottom [$die yMin]
+  set piece 0
+  foreach span [concat $spans [list [list [$die yMax] [$die yMax]]]] {
+    lassign $span low high
+    if {$low - $bottom >= max($min_length, $wire_width)} {
+      set name ${top_net_name}_[expr {$index * $reserved_every}]_$piece
+      set net [odb::dbNet_create $block $name]
+      $net setSigType SIGNAL
+      set bterm [odb::dbBTerm_create $net $name]
+      $bterm setIoType INPUT
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $layer [expr {$x - $half}] $bottom [expr {$x + $half}] [expr {$bottom + $wire_width}]
+      $bpin setPlacementStatus PLACED
+      set encoder [odb::dbWireEncoder]
+      $encoder begin [odb::dbWire_create $net]
+      $encoder newPath $layer ROUTED
+      $encoder addPoint $x [expr {$bottom + $half}]
+      $encoder addPoint $x [expr {$low - $half}]
+      $encoder end
+      incr piece
+      incr piece_count
+    }
+    set bottom [expr {max($bottom, $high)}]
+  }
+}
+puts "reserved_coupling: $piece_count wires as ${top_net_name}_*, $cut_count tracks cut"
+
+# Extract with the added wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set filled_spef $coupling_dir/final_filled.spef
+write_spef $filled_spef
+puts "reserved_coupling: wrote $filled_spef"
+
+# Scale the couplings to the added nets in a copy of the extraction
+# Each such coupling is multiplied, and every net's total follows.
+proc scale_couplings {source target scale} {
+  set in [open $source]
+  set out [open $target w]
+  set top_ids {}
+  set section ""
+  set held {}
+  set scaled_count 0
+  while {[gets $in line] >= 0} {
+    if {[string index $line 0] eq "*"} {
+      set keyword [lindex [split $line] 0]
+      switch -- $keyword {
+        *NAME_MAP - *PORTS - *CONN - *CAP - *RES {
+          set section $keyword
+        }
+        *D_NET {
+          set section $keyword
+          lassign [split $line] -> net_id total
+          set delta 0.0
+          set held {}
+          continue
+        }
+        *END {
+          puts $out "*D_NET $net_id [expr {$total + $delta}]"
+          puts $out [join $held \n]
+          puts $out $line
+          set held {}
+          set section ""
+          continue
+        }
+      }
+      if {$section eq "*NAME_MAP" && [regexp "^(\\*\[0-9\]+) (${::top_net_name}_\[0-9_\]+)\$" $line -> id name]} {
+        dict set top_ids $id 1
+        dict set top_ids $name 1
+      }
+    }
+    set fields [split $line]
+    if {$section eq "*CAP" && [llength $fields] == 4} {
+      lassign $fields number first second value
+      if {[dict exists $top_ids [lindex [split $first :] 0]] || [dict exists $top_ids [lindex [split $second :] 0]]} {
+        set delta [expr {$delta + ($scale - 1) * $value}]
+        set line "$number $first $second [expr {$scale * $value}]"
+        incr scaled_count
+      }
+    }
+    if {$section in {*D_NET *CONN *CAP *RES}} {
+      lappend held $line
+    } else {
+      puts $out $line
+    }
+  }
+  close $in
+  close $out
+  if {[dict size $top_ids] == 0} {
+    error "no ${::top_net_name}_* nets in $source"
+  }
+  puts "reserved_coupling: $scaled_count couplings to ${::top_net_name}_* scaled by $scale in $target"
+  return $scaled_count
+}
+
+set scaled_spef $coupling_dir/final_filled_x$coupling_scale.spef
+set free_spef $coupling_dir/final_filled_x0.spef
+if {[scale_couplings $filled_spef $scaled_spef $coupling_scale] == 0} {
+  error "no couplings to ${top_net_name}_* in $filled_spef"
+}
+scale_couplings $filled_spef $free_spef 0
+
+# Find the worst slack, total negative slack and endpoint slacks of a scene
+proc scene_slack {scene delay} {
+  set worst ""
+  set ends [dict create]
+  foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1000 -endpoint_path_count 1] {
+    set slack [get_property $path_end slack]
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {![dict exists $ends $endpoint] || $slack < [dict get $ends $endpoint]} {
+      dict set ends $endpoint $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "no $delay paths at $scene"
+  }
+  set total 0.0
+  foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+    set total [expr {$total + [get_property $path_end slack]}]
+  }
+  return [list $worst $total $ends]
+}
+
+# Read the clock latency of clk at a scene
+proc clock_latency {scene} {
+  with_output_to_variable text [list report_clock_latency -clocks clk -scenes $scene -digits 1]
+  set start [string first "rise -> rise" $text]
+  if {$start < 0 ||
+      ![regexp -line -start $start {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $text -> early late] ||
+      ![regexp -line -start $start {^\s*(-?[0-9.]+) skew$} $text -> spread]} {
+    error "no clk latency at $scene: $text"
+  }
+  with_output_to_variable text [list report_clock_skew -[expr {$scene eq "ss" ? "setup" : "hold"}] -clocks clk -scenes $scene -digits 1]
+  if {![regexp {(-?[0-9.]+) (setup|hold) skew} $text -> skew]} {
+    error "no clk skew at $scene: $text"
+  }
+  return [list $early $late $spread $skew]
+}
+
+# Find the worst slew on the clock and signal nets that use the reserved layer
+proc layer_slew {nets} {
+  set worst [dict create CLOCK {0 {}} SIGNAL {0 {}}]
+  foreach name $nets {
+    set type [expr {[[$::block findNet $name] getSigType] eq "CLOCK" ? "CLOCK" : "SIGNAL"}]
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+      set slew [get_property $pin slew_max]
+      if {$slew > [lindex [dict get $worst $type] 0]} {
+        dict set worst $type [list $slew $name]
+      }
+    }
+  }
+  return $worst
+}
+
+# List the pins over their slew limit
+# The added ports take the SDC's input driving cell onto their long wires, so they are left out.
+proc slew_violations {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set lines {}
+  foreach line [split $text \n] {
+    if {[regexp {\(VIOLATED\)\s*$} $line] && ![string match "${::top_net_name}_*" $line]} {
+      lappend lines $line
+    }
+  }
+  return $lines
+}
+
+# Time one extraction at both corners
+proc time_case {name spef} {
+  puts "reserved_coupling: timing $name"
+  read_spef $spef
+  read_sdc $::sdc_file
+  lassign [scene_slack ss max] setup_worst setup_total setup_ends
+  lassign [scene_slack ff min] hold_worst hold_total hold_ends
+  set slews [layer_slew $::layer_nets]
+  set slew_violations [slew_violations]
+  set latency_ss [clock_latency ss]
+  set latency_ff [clock_latency ff]
+  set paths $::coupling_dir/paths_$name.rpt
+  report_checks -path_delay max -scenes ss -group_path_count 5 -format end > $paths
+  report_checks -path_delay max -scenes ss -fields {slew capacitance} -digits 1 >> $paths
+  report_checks -path_delay min -scenes ff -group_path_count 5 -format end >> $paths
+  report_checks -path_delay min -scenes ff -fields {slew capacitance} -digits 1 >> $paths
+  set out [open $paths a]
+  puts $out "\nPins over their slew limit\n[join $slew_violations \n]"
+  close $out
+  dict set ::cases $name [dict create setup_worst $setup_worst setup_total $setup_total hold_worst $hold_worst \
+    hold_total $hold_total setup_ends $setup_ends hold_ends $hold_ends slews $slews slew_violations $slew_violations \
+    latency_ss $latency_ss latency_ff $latency_ff]
+  puts [format "reserved_coupling: %s setup %.1f ps, hold %.1f ps" $name $setup_worst $hold_worst]
+}
+
+# Time the four extractions
+set cases [dict create]
+time_case normal $flow_dir/final.spef
+time_case filled $filled_spef
+time_case filled_x$coupling_scale $scaled_spef
+time_case filled_x0 $free_spef
+
+# Take the worse of one and zero couplings for hold
+set hold_case filled
+if {[dict get $cases filled_x0 hold_worst] < [dict get $cases filled hold_worst]} {
+  set hold_case filled_x0
+}
+set setup_case filled_x$coupling_scale
+
+# Write the summary
+set report $coupling_dir/reserved_coupling.rpt
+set out [open $report w]
+puts $out "Timing with $piece_count wires on the reserved $reserved_layer tracks (${top_net_name}_*), couplings to it scaled by $coupling_scale for setup"
+puts $out "Setup at ss, hold at ff, times in ps. Slews are the worst on clock and signal nets that use $reserved_layer,"
+puts $out "slew_over counts the pins over their limit, and latency is the earliest and latest clk arrival at a sink."
+puts $out ""
+puts $out [format "%-12s %9s %9s %9s %9s %9s %9s %9s %-15s %-15s %9s %9s" case setup_wns setup_tns hold_wns hold_tns \
+  m7_clock m7_signal slew_over latency_ss latency_ff skew_ss skew_ff]
+dict for {name figures} $cases {
+  set latency_ss [dict get $figures latency_ss]
+  set latency_ff [dict get $figures latency_ff]
+  set slews [dict get $figures slews]
+  puts $out [format "%-12s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %9d %-15s %-15s %9.1f %9.1f" $name \
+    [dict get $figures setup_worst] [dict get $figures setup_total] [dict get $figures hold_worst] \
+    [dict get $figures hold_total] [lindex [dict get $slews CLOCK] 0] [lindex [dict get $slews SIGNAL] 0] \
+    [llength [dict get $figures slew_violations]] "[lindex $latency_ss 0] to [lindex $latency_ss 1]" \
+    "[lindex $latency_ff 0] to [lindex $latency_ff 1]" [lindex $latency_ss 3] [lindex $latency_ff 3]]
+}
+puts $out ""
+dict for {name figures} $cases {
+  set slews [dict get $figures slews]
+  puts $out "$name worst $reserved_layer slews on [lindex [dict get $slews CLOCK] 1] and [lindex [dict get $slews SIGNAL] 1]"
+}
+
+# List the endpoints whose slack moves most
+foreach {delay case_name key} [list setup $setup_case setup_ends hold $hold_case hold_ends] {
+  set base [dict get $cases normal $key]
+  set moved {}
+  dict for {endpoint slack} [dict get $cases $case_name $key] {
+    if {[dict exists $base $endpoint]} {
+      lappend moved [list [expr {$slack - [dict get $base $endpoint]}] $slack [dict get $base $endpoint] $endpoint]
+    }
+  }
+  puts $out ""
+  puts $out "Worst $delay endpoints in $case_name against normal"
+  foreach row [lrange [lsort -real -index 1 $moved] 0 9] {
+    lassign $row change slack normal endpoint
+    puts $out [format "  %9.1f %9.1f %+7.1f  %s" $normal $slack $change $endpoint]
+  }
+  puts $out "Largest $delay slack losses in $case_name against normal"
+  foreach row [lrange [lsort -real -index 0 $moved] 0 9] {
+    lassign $row change slack normal endpoint
+    puts $out [format "  %9.1f %9.1f %+7.1f  %s" $normal $slack $change $endpoint]
+  }
+}
+
+set setup_worst [dict get $cases $setup_case setup_worst]
+set setup_filled [dict get $cases filled setup_worst]
+set hold_worst [dict get $cases $hold_case hold_worst]
+puts $out ""
+puts $out [format "setup with the filled extraction: %.1f ps (x1), %.1f ps (%s)" $setup_filled $setup_worst $setup_case]
+puts $out [format "hold with the filled extraction: %.1f ps (%s, the worse of x1 and x0)" $hold_worst $hold_case]
+close $out
+puts "reserved_coupling: wrote $report"
+
+# Fail on negative slack with the added wires
+if {min($setup_worst, $setup_filled) < 0 || $hold_worst < 0} {
+  error [format "negative slack with the filled extraction: setup %.1f ps, hold %.1f ps" \
+    [expr {min($setup_worst, $setup_filled)}] $hold_worst]
+}
+puts "reserved_coupling: slack met with the filled extraction"
