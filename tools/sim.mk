@@ -33,7 +33,8 @@ SCAN_BREAK_CHAIN ?= 9
 SCAN_NAME := $(basename $(notdir $(SCAN_NETLIST)))
 KIT_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_RVT_MODELS := $(sort $(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_*_RVT_*.v))
-LVT_MODELS := $(patsubst $(KIT_CELL_DIR)/%.v,$(SCAN_DIR)/lvt/%.v,$(subst _RVT_,_LVT_,$(KIT_RVT_MODELS)))
+LVT_MODELS := $(patsubst $(KIT_CELL_DIR)/%.v,$(SCAN_DIR)/lvt/%.v,$(subst _RVT_,_LVT_,$(KIT_RVT_MODELS))) \
+  $(SCAN_DIR)/lvt/empty.v
 SCAN_SIM = poppy sim -f $(1) --top scan_shift_tb -nospecify --timescale 1ns/1ps --seed 1 --threads 4 \
   +chains=$(SCAN_CHAINS)
 
@@ -48,6 +49,7 @@ $(SCAN_DIR)/%.v: flow/write_netlist.tcl FORCE
 
 # Copy RVT models as LVT
 # The kit has RVT models only, and each LVT cell has the same function as its RVT twin.
+# The empty models of the fill, decap and tap cells are copied the same way.
 $(SCAN_DIR)/lvt/%.v:
 	@mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(KIT_CELL_DIR)/$(subst _LVT_,_RVT_,$*).v > $@
