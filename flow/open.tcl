@@ -75,7 +75,7 @@ proc connect_supplies {} {
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   global_connect
 
-  # Join fill cells by hand, which global_connect passes by
+  # Join by hand what global_connect passes by: fill cells and cells added by hand, such as the SRAM clock drivers
   # The supply nets are held dont_touch, so the hold is lifted while they are joined.
   set block [ord::get_db_block]
   set supply [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
@@ -86,9 +86,6 @@ proc connect_supplies {} {
   }
   set joined 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-      continue
-    }
     foreach iterm [$inst getITerms] {
       set type [[$iterm getMTerm] getSigType]
       if {[dict exists $supply $type] && [$iterm getNet] eq "NULL"} {
@@ -100,7 +97,7 @@ proc connect_supplies {} {
   foreach net [dict values $supply] hold $held {
     $net setDoNotTouch $hold
   }
-  puts "connect_supplies: $joined fill cell supply pins joined"
+  puts "connect_supplies: $joined supply pins joined by hand"
 }
 
 proc save_stage {name} {
