@@ -89,7 +89,11 @@ proc connect_supplies {} {
     foreach iterm [$inst getITerms] {
       set type [[$iterm getMTerm] getSigType]
       if {[dict exists $supply $type] && [$iterm getNet] eq "NULL"} {
+        # Cells held dont_touch, such as the SRAM clock drivers, are released for the join alone.
+        set inst_held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $iterm connect [dict get $supply $type]
+        $inst setDoNotTouch $inst_held
         incr joined
       }
     }
