@@ -119,6 +119,26 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.6 \
 	  $(OPENROAD) flow/picture.tcl
 
+# Hand-off views for the top: GDS, abstract, timing models at SS and FF, netlist, parasitics and constraints
+# Each timing model is written in a session of its own, with only its corner loaded.
+VIEWS_DIR ?= $(BUILD)/views
+export VIEWS_DIR
+
+views: $(FLOW_DIR)/final.gds flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)/constraints
+	@for view in lef ss ff; do \
+	  echo "views: $$view"; \
+	  VIEW=$$view $(PNR) $(PNR_FLAGS) -log $(VIEWS_DIR)/$$view.log flow/views.tcl > /dev/null || \
+	    { tail -n 20 $(VIEWS_DIR)/$$view.log; exit 1; }; \
+	done
+	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/harare_lpm.gds
+	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/harare_lpm.v
+	cp $(FLOW_DIR)/final.spef $(VIEWS_DIR)/harare_lpm.spef
+	cp constraints/*.sdc $(VIEWS_DIR)/constraints/
+	@ls -l $(VIEWS_DIR)
+
+.PHONY: views
+
 # Layout reports of the final design
 check-layout: $(FLOW_DIR)/final.odb
 	$(PYTHON) checks/clock_trunk.py $(FLOW_DIR)/final.def
@@ -188,7 +208,7 @@ ci:
 	  "function:while [ ! -f $(CI_DIR)/function.rc ]; do sleep 20; done; tail -n 30 $(CI_DIR)/function.log; exit \$$(cat $(CI_DIR)/function.rc)"
 
 # Rebuild every stage from a clean checkout and run the whole sign-off
-signoff: layout
+signoff: layout views
 	$(MAKE) check-floorplan check-layout four-state scan-shift
 	$(SIGNOFF) -j 4
 

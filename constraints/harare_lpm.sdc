@@ -31,7 +31,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_2048x39]
 
 # Slew limit and port environment
 set_max_transition 70 [current_design]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+# Leave the ports undriven for the timing model, since the top times its own drivers into the block.
+if {![info exists ::timing_model_view] || !$::timing_model_view} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]
 
