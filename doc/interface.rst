@@ -482,11 +482,14 @@ Outputs when idle
      - 0 while the core is in reset (see `Core reset`_). Otherwise 1 unless
        the port is back-pressured.
    * - ``prdata``
-     - 0 except in the completing cycle of a read without ``pslverr``
+     - 0 except in the completing cycle of a read without ``pslverr``, and
+       in the cycles described under `APB reset`_
    * - ``pready``
-     - 0 while ``psel`` or ``penable`` is 0, and while the APB side is in reset
+     - 0 while ``psel`` or ``penable`` is 0, and while the APB side is in
+       reset, except for the cycles described under `APB reset`_
    * - ``pslverr``
-     - 0 except in the completing cycle of a failed access
+     - 0 except in the completing cycle of a failed access, and in the cycles
+       described under `APB reset`_
    * - ``scan_out``
      - 0 in the RTL. After scan insertion it shows the last register of each
        chain, and is not checked in functional mode.
@@ -594,6 +597,11 @@ requested can run.
 Core reset
 ----------
 
+Hold ``rst_n`` low for at least three ``clk`` cycles, so that the synchroniser
+sees it at two edges or more. After a pulse that it sees at one edge only, the
+port logic is in reset for one cycle while ``req{p}_ready`` is already 1 again,
+and a request that transfers in that cycle is lost.
+
 ``rst_n`` passes a three-stage synchroniser. Its output closes
 ``req{p}_ready`` at once and resets the rest of the core through one more
 register, so the core logic enters reset four or five rising edges of ``clk``
@@ -650,8 +658,18 @@ The APB side sees the core's reset through a two-stage synchroniser on
 APB reset
 ---------
 
-``presetn`` passes a two-stage synchroniser on ``pclk``. While the APB side is
-in reset, ``pready`` is 0, so no access completes.
+``presetn`` passes a two-stage synchroniser on ``pclk``, so the APB side enters
+reset at the second or third rising edge of ``pclk`` after ``presetn`` falls.
+Hold ``presetn`` low for at least two ``pclk`` cycles, so that the synchroniser
+sees it at one edge or more. While the APB side is in reset, ``pready`` is 0,
+so no access completes.
+
+Until the reset takes effect the APB side keeps working. If the master drops
+``psel`` when ``presetn`` falls, an access that is answered just before or
+after the fall drives ``pready``, with ``pslverr`` and ``prdata``, from its
+answer until the reset takes effect, for at most two cycles in which ``psel``
+is already 0. As APB3 requires, the master samples these outputs only in the
+access phase, so it ignores them.
 
 * Lookups, the error counters and the root pointers are not affected.
 * An access in progress is abandoned. A table or root write is either written
