@@ -155,9 +155,13 @@ had been added to the plan after the first.
      - Sign-off extracts M7 with the reserved tracks empty, but the top will
        fill them, so the coupling on the block's M7 wires is undercounted.
      - serious
-     - A second extraction with wires on all reserved tracks. It is not yet
-       built.
-     - Open, listed in the sign-off pending list
+     - A second extraction with a minimum-width wire on every reserved
+       track, timed with the coupling counted once and twice. Counted once,
+       setup and hold still pass. Counted twice, for a neighbour switching
+       the other way, the M7 clock risers slow and a scan input path misses
+       setup by 69 ps, so the case is not closed.
+     - ``make reserved-coupling`` (run r05). Open, listed in the sign-off
+       pending list
    * - S3
      - A core reset can drop a table write that the APB side then reports as
        successful.

@@ -42,7 +42,10 @@ puts "cts: scan enable tree of [llength [concat $trunk_nets $leaf_nets]] nets re
 
 # Estimate clock wires on the trunk layers
 # The kit's clock value is about four times the resistance of M6 and M7, and would lengthen the tree for nothing.
+# M7 carries the quiet neighbour on its reserved track.
+set_layer_rc -layer M7 -capacitance $m7_clock_capacitance
 set_wire_rc -clock -layers [split $trunk_layers -]
+set_layer_rc -layer M7 -capacitance $m7_capacitance
 
 # Take the SRAM clock pins off the tree
 # The tree builder would put the macros on a tree of their own, early against the registers.

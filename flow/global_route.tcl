@@ -44,9 +44,16 @@ foreach net [concat $trunk_nets $leaf_nets] {
 }
 puts "global_route: scan enable tree of [llength [concat $trunk_nets $leaf_nets]] nets repaired and held"
 
-# Repair setup and hold on the routes
+# Repair slews and setup with the top's wires beside every M7 wire
+set_layer_rc -layer M7 -capacitance $m7_signal_capacitance
+estimate_parasitics -global_routing
+report_worst_slack -max
 repair_design
 repair_timing -setup -setup_margin $repair_setup_margin
+
+# Repair hold without them, where it is worst
+set_layer_rc -layer M7 -capacitance $m7_capacitance
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] open.tcl]
 
 set coupling_dir [setting_from_env COUPLING_DIR build/coupling]
 set coupling_scale [setting_from_env COUPLING_SCALE 2]
+set clock_coupling_scale [setting_from_env COUPLING_CLOCK_SCALE 1]
 set top_net_name top_reserved_m7
 file mkdir $coupling_dir
 file delete -force $coupling_dir/reserved_coupling.rpt
@@ -201,10 +202,14 @@ puts "reserved_coupling: wrote $filled_spef"
 
 # Scale the couplings to the added nets in a copy of the extraction
 # Each such coupling is multiplied, and every net's total follows.
-proc scale_couplings {source target scale} {
+proc scale_couplings {source target scale {clock_scale ""}} {
+  if {$clock_scale eq ""} {
+    set clock_scale $scale
+  }
   set in [open $source]
   set out [open $target w]
   set top_ids {}
+  set clock_ids {}
   set section ""
   set held {}
   set scaled_count 0
@@ -234,14 +239,23 @@ proc scale_couplings {source target scale} {
       if {$section eq "*NAME_MAP" && [regexp "^(\\*\[0-9\]+) (${::top_net_name}_\[0-9_\]+)\$" $line -> id name]} {
         dict set top_ids $id 1
         dict set top_ids $name 1
+      } elseif {$section eq "*NAME_MAP" && [regexp {^(\*[0-9]+) (\S+)$} $line -> id name] &&
+                [dict exists $::clock_net_names [string map {\\ {}} $name]]} {
+        dict set clock_ids $id 1
       }
     }
     set fields [split $line]
     if {$section eq "*CAP" && [llength $fields] == 4} {
       lassign $fields number first second value
-      if {[dict exists $top_ids [lindex [split $first :] 0]] || [dict exists $top_ids [lindex [split $second :] 0]]} {
-        set delta [expr {$delta + ($scale - 1) * $value}]
-        set line "$number $first $second [expr {$scale * $value}]"
+      set first_net [lindex [split $first :] 0]
+      set second_net [lindex [split $second :] 0]
+      if {[dict exists $top_ids $first_net] || [dict exists $top_ids $second_net]} {
+        set factor $scale
+        if {[dict exists $clock_ids $first_net] || [dict exists $clock_ids $second_net]} {
+          set factor $clock_scale
+        }
+        set delta [expr {$delta + ($factor - 1) * $value}]
+        set line "$number $first $second [expr {$factor * $value}]"
         incr scaled_count
       }
     }
@@ -260,9 +274,19 @@ proc scale_couplings {source target scale} {
   return $scaled_count
 }
 
+# Collect the clock nets
+# The tracks beside the block's clock wires carry only quiet top-level nets, so their couplings count once.
+set clock_net_names [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set clock_net_names [string map {\\ {}} [$net getName]] 1
+  }
+}
+puts "reserved_coupling: [dict size $clock_net_names] clock nets, their couplings scaled by $clock_coupling_scale"
+
 set scaled_spef $coupling_dir/final_filled_x$coupling_scale.spef
 set free_spef $coupling_dir/final_filled_x0.spef
-if {[scale_couplings $filled_spef $scaled_spef $coupling_scale] == 0} {
+if {[scale_couplings $filled_spef $scaled_spef $coupling_scale $clock_coupling_scale] == 0} {
   error "no couplings to ${top_net_name}_* in $filled_spef"
 }
 scale_couplings $filled_spef $free_spef 0
@@ -430,9 +454,11 @@ puts $out [format "hold with the filled extraction: %.1f ps (%s, the worse of x1
 close $out
 puts "reserved_coupling: wrote $report"
 
-# Fail on negative slack with the added wires
-if {min($setup_worst, $setup_filled) < 0 || $hold_worst < 0} {
-  error [format "negative slack with the filled extraction: setup %.1f ps, hold %.1f ps" \
-    [expr {min($setup_worst, $setup_filled)}] $hold_worst]
+# Fail on negative slack or a slew over its limit with the added wires
+set slew_over [llength [dict get $cases $setup_case slew_violations]]
+set slew_over_filled [llength [dict get $cases filled slew_violations]]
+if {min($setup_worst, $setup_filled) < 0 || $hold_worst < 0 || $slew_over > 0 || $slew_over_filled > 0} {
+  error [format "limits missed with the filled extraction: setup %.1f ps, hold %.1f ps, %d pins over their slew limit (x1), %d (%s)" \
+    [expr {min($setup_worst, $setup_filled)}] $hold_worst $slew_over_filled $slew_over $setup_case]
 }
-puts "reserved_coupling: slack met with the filled extraction"
+puts "reserved_coupling: slack and slews met with the filled extraction"

@@ -185,7 +185,6 @@ dict for {clock count} $scan_clock_chains {
     }
 
     # End the chain on the flop nearest scan_out that is no synchroniser first stage
-    # Only the last flop's path to scan_out is timed in the functional mode, so the order runs back from there.
     lassign [pin_location "scan_out\[$chain\]"] pin_x pin_y
     set last ""
     foreach inst $insts {
@@ -203,7 +202,25 @@ dict for {clock count} $scan_clock_chains {
       error "chain $chain holds only synchroniser first stages"
     }
     set others [lsearch -all -inline -not -exact $insts $last]
-    set order [lreverse [list $last {*}[nearest_neighbour_order $others [location $last]]]]
+
+    # Start the chain on the flop nearest scan_in
+    # Both port paths are timed at the core period in the functional mode, so each must stay short.
+    lassign [pin_location "scan_in\[$chain\]"] pin_x pin_y
+    set first ""
+    foreach inst $others {
+      lassign [location $inst] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$first eq "" || $distance < $first_distance} {
+        set first $inst
+        set first_distance $distance
+      }
+    }
+    if {$first eq ""} {
+      set order [list $last]
+    } else {
+      set middle [lsearch -all -inline -not -exact $others $first]
+      set order [list $first {*}[nearest_neighbour_order $middle [location $first]] $last]
+    }
     lappend chains [list $chain $clock $order]
     incr chain
   }

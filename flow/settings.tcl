@@ -175,6 +175,16 @@ set hold_margin 15
 
 # Routing
 set route_layer_adjustment 0.20
+
+# Reserved-track neighbour
+# Every usable M7 track has a reserved track beside it, which the top fills with its own wires. The extraction of run
+# r05 gave 0.141 fF for each um of block M7 beside such a wire, against 0.147 fF/um for the kit's whole M7 value.
+# Repairs count it once on clock wires, whose neighbours the top keeps quiet, and twice on signal wires, for a
+# neighbour switching the other way.
+set m7_capacitance 0.14703
+set reserved_neighbour_capacitance 0.141
+set m7_clock_capacitance [expr {$m7_capacitance + $reserved_neighbour_capacitance}]
+set m7_signal_capacitance [expr {$m7_capacitance + 2 * $reserved_neighbour_capacitance}]
 set route_hold_margin 10
 
 # Fill
