@@ -135,9 +135,16 @@ views: $(FLOW_DIR)/final.gds flow/views.tcl
 	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/harare_lpm.v
 	cp $(FLOW_DIR)/final.spef $(VIEWS_DIR)/harare_lpm.spef
 	cp constraints/*.sdc $(VIEWS_DIR)/constraints/
+	cp $(FLOW_DIR)/reserved_m7_tracks.txt $(FLOW_DIR)/scan_chains.txt $(VIEWS_DIR)/
 	@ls -l $(VIEWS_DIR)
 
 .PHONY: views
+
+# Picture for the README, a reduced copy of the final layout's picture
+readme-picture: $(FLOW_DIR)/final.png
+	convert $< -resize 640x -colors 256 doc/layout.png
+
+.PHONY: readme-picture
 
 # Layout reports of the final design
 check-layout: $(FLOW_DIR)/final.odb
