@@ -66,7 +66,7 @@ First review
        M7 is wider than the minimum, so clock non-default rules go on M6
        only.
      - The reserved-track count finds no shape on a reserved track in the
-       routed DEF of the layout flow at commit 28600ef, with 0 router
+       routed DEF of the layout of commit 5a8bd80, with 0 router
        violations. It fails on a DEF with a shape on a reserved track, one
        of the project's check cases.
    * - R5
@@ -79,8 +79,8 @@ First review
        limit on port register skew. The top balances to the block's
        insertion delay instead.
      - The port register skew check, which puts the farthest port register
-       16.5 ps from the mean at SS (layout reports, final stage at commit
-       28600ef), and port slack in the first routed sign-off
+       13.7 ps from the mean at SS (layout reports, final stage of the
+       layout of commit 5a8bd80), and port slack in sign-off
    * - R6
      - A stride-8 base with nonzero low bits, in a root pointer or an entry,
        indexed into another array and returned a wrong next hop with status
@@ -156,12 +156,14 @@ had been added to the plan after the first.
        fill them, so the coupling on the block's M7 wires is undercounted.
      - serious
      - A second extraction with a minimum-width wire on every reserved
-       track, timed with the coupling counted once and twice. Counted once,
-       setup and hold still pass. Counted twice, for a neighbour switching
-       the other way, the M7 clock risers slow and a scan input path misses
-       setup by 69 ps, so the case is not closed.
-     - ``make reserved-coupling`` (run r05). Open, listed in the sign-off
-       pending list
+       track, timed with the coupling counted once and twice. The top keeps
+       its nets quiet beside the block's M7 clock wires, whose list comes
+       with the views, and the flow repairs slews and setup with the
+       neighbour counted twice on M7. Setup and hold then pass with every
+       extraction, but 30 pins stay over the slew limit with the coupling
+       counted twice, and 3 with it counted once.
+     - ``make reserved-coupling`` (runs r05 and r07). Open, listed in the
+       sign-off pending list
    * - S3
      - A core reset can drop a table write that the APB side then reports as
        successful.

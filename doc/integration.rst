@@ -76,6 +76,15 @@ wires there, because the block's wires on the neighbouring tracks keep only
 the minimum spacing. The routed block holds no shape on a reserved track,
 which its own check counts.
 
+Keep your nets quiet on the reserved spans beside the block's M7 clock wires,
+listed in ``quiet_tracks.txt`` with the views (1,427 spans, 9,259 um in all,
+0.8% of the reserved track length). A supply net, a static net or no wire
+there is fine. The block's clock timing counts a neighbour there once, and a
+wire switching against the clock would shift the block's clock arrivals. On
+the other reserved spans, the block's signal slews and setup were repaired
+with a neighbour switching the other way, but 30 pins can still exceed the
+70 ps slew limit by up to 41 ps in that worst case (run r07).
+
 Power
 =====
 
@@ -125,7 +134,7 @@ earlier than the neighbours' registers by the block's insertion delay.
 
 Balance the top to the insertion delays in the table. They are the mean
 arrival at the block's registers, measured from the clock pin by the layout
-reports of the final stage (layout flow at commit 28600ef).
+reports of the final stage (layout of commit 5a8bd80, run r07).
 
 .. list-table::
    :header-rows: 1
@@ -135,11 +144,11 @@ reports of the final stage (layout flow at commit 28600ef).
      - Insertion delay at SS (ps)
      - Insertion delay at FF (ps)
    * - ``clk``, mean arrival at the registers
-     - 392.9
-     - 243.7
+     - 402.6
+     - 254.8
    * - ``pclk``, mean arrival at the registers
-     - 197.6
-     - 121.4
+     - 196.2
+     - 120.3
 
 Port budgets
 ============
@@ -198,7 +207,9 @@ stopped. The two resets must overlap:
 * Keep ``rst_n`` low until ``presetn`` has been low for those three cycles,
   and for at least eight ``clk`` cycles.
 
-The two resets can then be released in either order. If the core reset ends
+The two resets can then be released in either order. A reset in operation
+must also be long enough for its synchroniser. Hold ``rst_n`` low for at least
+three ``clk`` cycles and ``presetn`` for at least two ``pclk`` cycles. If the core reset ends
 before the APB reset has taken effect, the answer toggle of the clock
 crossing, which has no reset, can hold an unknown value, and an APB access to
 the core can hang or an operation that was never requested can run.
@@ -216,7 +227,7 @@ Hold ``scan_en`` at 0 in functional mode. In shift mode both clocks run at
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed block.
+``make views`` builds these views from the routed block into ``build/views``.
 
 .. list-table::
    :header-rows: 1
@@ -224,23 +235,28 @@ The Makefile builds these views from the routed block.
 
    * - View
      - Contents
-   * - GDS
-     - The block's layout with the SRAM macros merged
-   * - LEF abstract
-     - Outline, pins, obstructions and the reserved-track blockages
-   * - Liberty timing model
-     - One model for each corner (SS, TT and FF), each written alone
-   * - Netlist
+   * - ``harare_lpm.gds``
+     - The block's layout with the standard cells merged. The SRAMs stay
+       references to ``fakeram7_2048x39``, which has no layout in the kit.
+   * - ``harare_lpm.lef``
+     - Outline, pins, supply pins and obstructions that follow the block's
+       own shapes, so the reserved M7 tracks stay open
+   * - ``harare_lpm_ss.lib``, ``harare_lpm_ff.lib``
+     - Timing models at SS and FF, each written in a session with only its
+       corner loaded and without the port driving cell
+   * - ``harare_lpm.v``
      - The scan-inserted netlist of the routed block
-   * - SPEF
-     - Parasitics of the routed block, one file for each corner
-   * - SDC
+   * - ``harare_lpm.spef``
+     - Parasitics of the routed block, from the kit's one set of RC rules
+   * - ``constraints/``
      - Constraints for the functional and shift modes, with the aging
        derates
-   * - Reserved tracks
-     - The list of reserved M7 tracks for the outline
-   * - Grade scripts
-     - The scripts that derive the grade's Liberty set from the installed kit
+   * - ``reserved_m7_tracks.txt``, ``quiet_tracks.txt``
+     - The reserved M7 tracks of the outline, and the spans beside the
+       block's clock wires that you keep quiet
+   * - ``scan_chains.txt``
+     - Order, length and polarity of the 16 scan chains
 
-SRAM arcs in the timing models come from a typical-only view, so they are
-estimates and carry the SRAM derate.
+The scripts that derive the grade's Liberty set from the installed kit are in
+``grade/``. SRAM arcs in the timing models come from a typical-only view, so
+they are estimates and carry the SRAM derate.

@@ -779,7 +779,7 @@ insertion delay needs no early branch for the ports, and the port registers
 must stay within 30 ps of the mean.
 
 The table gives the tree as measured by the layout reports (``make
-check-layout``) on the final stage of the layout flow at commit 28600ef. Delays
+check-layout``) on the final stage of the layout of commit 5a8bd80. Delays
 are in ps and count from the clock pin.
 
 .. list-table::
@@ -791,33 +791,33 @@ are in ps and count from the clock pin.
      - ``pclk``
    * - Trunk wire on M6 and M7 (at least 90%)
      - 98.1%
-     - 99.0%
+     - 98.8%
    * - Insertion delay at SS, mean at the registers
-     - 392.9
-     - 197.6
+     - 402.6
+     - 196.2
    * - Insertion delay at FF, mean at the registers
-     - 243.7
-     - 121.4
+     - 254.8
+     - 120.3
    * - Register skew at SS
-     - 31.7
-     - 3.5
+     - 23.6
+     - 2.9
    * - Register skew at FF
-     - 23.3
-     - 1.8
+     - 22.4
+     - 2.0
    * - Mean arrival at the SRAM clock pins at SS
-     - 426.5
+     - 446.3
      - no SRAM
    * - Mean arrival at the SRAM clock pins at FF
-     - 269.6
+     - 287.1
      - no SRAM
    * - Farthest port register from the mean at SS (at most 30)
-     - 16.5
-     - 2.4
+     - 13.7
+     - 1.7
    * - Farthest port register from the mean at FF (at most 30)
-     - 12.9
-     - 0.9
+     - 9.3
+     - 1.1
 
-The SRAM clock pins see their edge 27 to 34 ps after the register mean, so
+The SRAM clock pins see their edge 32 to 44 ps after the register mean, so
 hold at the SRAM inputs, and not setup, is the tighter check on the paths into
 the macros. The insertion delays are handed to the top in the Harare-LPM
 Integration Notes, section Clocks.
@@ -922,8 +922,12 @@ and chain 15 on ``pclk``. A chain never mixes clocks, and never ends on a
 synchroniser's first stage. Its order is chosen by placement. Clock gates are
 enabled by ``scan_en`` through their test enable.
 
-The layout flow at commit 28600ef stitches the 21,886 scan flops of the frozen
-RTL as follows. One load takes about 14.5 us at 100 MHz. The scan shift
+Each chain takes the flops of one strip of the block, west to east. It starts
+on the flop nearest its ``scan_in`` pin and ends on the flop nearest its
+``scan_out`` pin, and runs between them from each flop to the nearest one
+left. Both port paths are timed at the core period in the functional mode, so
+both ends must lie near their pins. The layout of commit 5a8bd80 stitches the
+21,886 scan flops of the frozen RTL as follows. One load takes about 14.5 us at 100 MHz. The scan shift
 simulation shifts two patterns through every chain.
 
 .. list-table::
@@ -985,8 +989,10 @@ Interface, section Outputs when idle. All runs together take less than 40 s.
 
 The project's own scripts measure what sign-off does not: utilization, pin
 sides, macro orientation, keep-outs, routing layers, the scan chain flush, the
-four-state reset check, flat timing, the clock-trunk layer share, the
-reserved-track count, the SLVT share, skew and insertion delay.
+four-state reset check, the clock-trunk layer share, the reserved-track count,
+the SLVT share, skew and insertion delay, and the timing with the top's wires
+on the reserved tracks. The block is flat, so there is no hierarchy for flat
+timing to join.
 
 Layout results
 ==============
@@ -994,7 +1000,7 @@ Layout results
 Placed timing at SS, with scan flops, clock gates, derates and uncertainty,
 must come within about 5% of the period (a worst slack of -43 ps or better)
 before the netlist is taken as done. The figures below are the flow's own
-timing on extracted wires from the layout flow at commit 28600ef, not
+timing on extracted wires from the layout of commit 5a8bd80 (run r07), not
 sign-off's. Setup is at SS and hold at FF.
 
 .. list-table::
@@ -1004,13 +1010,13 @@ sign-off's. Setup is at SS and hold at FF.
    * - Stage
      - Worst setup slack at SS (ps)
    * - Placement, before the clock tree
-     - -36.9
+     - +27.0
    * - Clock tree
-     - +1.8
+     - +0.2
    * - Global routing
-     - +20.1
+     - +1.2
    * - Final, after detailed routing and repair
-     - +26.1
+     - +2.5
 
 .. list-table::
    :header-rows: 1
@@ -1021,26 +1027,32 @@ sign-off's. Setup is at SS and hold at FF.
    * - Outline (um)
      - 527.04 x 423.36
    * - Area with macros (um2)
-     - 124,098 (57% of the core)
+     - 124,361 (57% of the core)
    * - Total negative slack at SS (ps)
      - 0
    * - Worst hold slack at FF (ps)
-     - +12.7
+     - +13.5
    * - Router violations
      - 0
    * - Global-route overflow
-     - 0
-   * - Slew, capacitance and fanout violations, with and without
-       ``scan_en`` case analysis
      - 0
    * - SLVT share of cells
      - 0%
    * - Shapes on reserved M7 tracks
      - 0
 
-Global routing ends with 7 to 10 gcell edges above the 20% adjusted capacity,
-all with free tracks, and no edge overflows. The SLVT share and the reserved
+Global routing ends with 4 gcell edges above the 20% adjusted capacity, all
+with free tracks, and no edge overflows. The SLVT share and the reserved
 tracks are counted by the layout reports (``make check-layout``).
+
+The top routes its own wires on the reserved M7 tracks, and each block wire
+on M7 has one of them beside it. Extraction with a wire on every reserved
+track gives 0.141 fF of coupling for each um of block M7, nearly the kit's
+whole M7 figure of 0.147 fF/um. The clock tree is therefore built with that
+coupling counted once on M7, since the top keeps its nets quiet beside the
+block's clock wires, and the slew and setup repairs at global routing count
+it twice, for a neighbour switching the other way. Hold is repaired without
+it, where hold is worst.
 
 The scan-enable tree is repaired with its case analysis lifted, once after the
 clock tree and again after global routing. Repair with ``scan_en`` held

@@ -65,3 +65,19 @@ uncertainty, in ps. Area is the standard-cell and macro area reported by the sta
      - 0
      - 0
      - 124,098
+   * - `r06 <r06_first_signoff.rst>`_
+     - whole sign-off on the layout of commit 561817a, stopped in DRC
+     - passed
+     - passed
+     - passed
+     - 0
+     - not finished
+     - 124,098
+   * - `r07 <r07_reserved_neighbour.rst>`_
+     - GDS, scan chains from scan_in, repair against the reserved-track neighbour
+     - +2.5
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 124,361
