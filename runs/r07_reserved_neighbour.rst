@@ -86,3 +86,19 @@ stays in the sign-off pending list.
   filled             5.9       0.0       8.5       0.0      69.0      73.1         3
   filled_x2          0.7       0.0       8.5       0.0      69.0     110.7        30
   filled_x0          5.5       0.0      12.8       0.0      53.2      54.9         0
+
+A further run, not adopted, kept signals to M2-M6 in the routing layer
+settings, with the detailed router's range reaching M7 for the trunks. M7 wire
+rose to 44 mm in all, against 29 mm (20 mm of it signals) in the adopted
+layout, so the signal range did not bind the routing inside the router's
+range, and every figure got worse: setup -21.9 ps with the coupling counted
+once and -36.1 ps counted twice, and 28 pins over the slew limit at up to
+149.6 ps. Why the range did not hold was not found in this run.
+
+::
+
+  case         setup_wns setup_tns  hold_wns  hold_tns  m7_clock m7_signal slew_over
+  normal             2.6       0.0      11.9       0.0      57.4      68.4         0
+  filled           -21.9    -172.8       9.7       0.0      65.7      99.0         8
+  filled_x2        -36.1    -298.9       9.7       0.0      65.7     149.6        28
+  filled_x0          3.3       0.0      11.9       0.0      56.9      54.2         0
