@@ -121,8 +121,8 @@ First review
        which sign-off uses.
      - minor
      - The stricter figure is stated and the grid is sized for it.
-     - The grid is sized for the kit's SRAM figure. Sign-off IR drop is
-       pending.
+     - The grid is sized for the kit's SRAM figure. Sign-off's static IR
+       drop is 0.90% on VDD and 1.10% on VSS (run r08).
 
 The first review found no deadlock with every queue and reorder buffer full,
 and confirmed the latency of 22 cycles.

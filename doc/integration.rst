@@ -101,9 +101,9 @@ grid on the figures below. Figures that rest on the SRAM's typical-only view
 are estimates.
 
 The table gives the layout flow's own static estimate at placement, at SS with
-the tool's default activity (layout flow at commit 28600ef). It is an estimate
-only. Sign-off's figures, from the activity of the testbench's ``workload``
-run, are pending and will be added to the table.
+the tool's default activity (layout flow at commit 28600ef), and sign-off's
+figures on the layout of commit 5a8bd80 (run r08), at TT with the activity of
+the testbench's ``workload`` run, with the IR drop fed at the M9 pins.
 
 .. list-table::
    :header-rows: 1
@@ -114,13 +114,13 @@ run, are pending and will be added to the table.
      - Sign-off
    * - Block power at 1.15 GHz (mW)
      - 265
-     - pending
+     - 153.6, of which 96.9 in the SRAMs
    * - Static IR drop on VDD, from the M9 pins (% of supply)
      - 1.31
-     - pending
+     - 0.90
    * - Static IR drop on VSS, from the M9 pins (% of supply)
      - 1.31
-     - pending
+     - 1.10
 
 Clocks
 ======

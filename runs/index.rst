@@ -81,3 +81,11 @@ uncertainty, in ps. Area is the standard-cell and macro area reported by the sta
      - 0
      - 0
      - 124,361
+   * - `r08 <r08_whole_signoff.rst>`_
+     - whole sign-off on the layout of commit 5a8bd80
+     - +8.5
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 13 (V7.M7.EN.1)
+     - 124,361
