@@ -55,7 +55,7 @@ slews, and constraints and clocks, all in the sign-off run r08; scan shift
 through all 16 chains; the floorplan, clock-trunk, reserved-track, SLVT and
 port-skew targets; and the hand-off views.
 
-Open, each in `signoff/pending` with its figure:
+Open (the first three stand in `signoff/pending` with their figures):
 
 - The sustained lookup rate: 3393 per 1000 cycles at BANKS = 6 against the
   locked goal of 3500, which was written for BANKS = 8. The requirement's
@@ -67,7 +67,8 @@ Open, each in `signoff/pending` with its figure:
 - DRC: 13 markers of `V7.M7.EN.1` on the power grid's V7 cuts at the top
   end of the M7 straps, which stop 4 nm past the last cut where the rule
   asks for 11 nm. The fix (carry the straps past the last M8 strap, or stop
-  the via array one cut short) and a new DRC run are still to be made.
+  the via array one cut short) and a new DRC run are still to be made. The
+  deck ran on 456 of the die's 2,279 windows, so others may hold more.
 - The record check of run r08 found no recorded figures. A `--record` run on
   the same layout has since written `runs/signoff.csv`, which the next whole
   run compares with.
