@@ -11,6 +11,10 @@ export CTS_ARGS := -max_skew 20 -no_inverters
 PNR_HOOKS := tools/post_route.tcl
 export POST_DETAIL_ROUTE_TCL := tools/post_route.tcl
 
+# Incremental routing steps of the reserved-track repair
+ECO_HOOKS := tools/eco_route.tcl
+export ECO_HOOK_TCL := tools/eco_route.tcl
+
 # Run one flow script with its log and wall time: $(call pnr_run,SCRIPT)
 define pnr_run
 @mkdir -p $(FLOW_DIR)/logs
