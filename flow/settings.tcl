@@ -112,6 +112,11 @@ set m7_strap_pitch 4.608
 set v6_cut_pitch 0.078
 set v8_cut_pitch 0.114
 
+# The kit's rule V7.M7.EN.1 asks for 11 nm of M7 on two opposite sides of a V7 cut. The straps are as wide as the cut,
+# so each strap must run 11 nm past its outermost V6 and V7 cuts.
+set strap_cut_end_layer M7
+set strap_cut_end_enclosure 0.011
+
 # M8 and M9 have no resistance in the kit's layer values, which the drop analysis needs
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
@@ -142,7 +147,8 @@ set clock_layers M4-M7
 
 # Repair
 set port_buffer BUFx2_ASAP7_75t_R
-set repair_setup_margin 0.0
+# Setup repairs aim 10 ps over the limit, and hold repairs keep that margin on the paths that they lengthen.
+set repair_setup_margin 10.0
 
 # Floorplan checks
 set max_utilization 70
