@@ -26,7 +26,7 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 
 .PHONY: flow floorplan pdn place check-floorplan picture test-checks clean-flow FORCE
-.PHONY: layout cts route final gds final-picture check-layout
+.PHONY: layout cts route coupling-eco final gds final-picture check-layout
 
 flow: place picture check-floorplan
 layout: gds final-picture check-layout
@@ -36,6 +36,7 @@ pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/placed.odb
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/routed.odb
+coupling-eco: $(FLOW_DIR)/coupling_eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
@@ -53,7 +54,9 @@ $(FLOW_DIR)/placed.sum: flow/place.tcl $(FLOW_COMMON) $(FLOW_DIR)/scan_stitch.su
 $(FLOW_DIR)/cts.sum: flow/cts.tcl $(FLOW_COMMON) $(FLOW_DIR)/placed.sum FORCE
 $(FLOW_DIR)/global_route.sum: flow/global_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/cts.sum FORCE
 $(FLOW_DIR)/routed.sum: flow/detail_route.tcl $(PNR_HOOKS) $(FLOW_COMMON) $(FLOW_DIR)/global_route.sum FORCE
-$(FLOW_DIR)/final.sum: flow/final.tcl $(FLOW_COMMON) $(FLOW_DIR)/routed.sum FORCE
+$(FLOW_DIR)/coupling_eco.sum: flow/coupling_eco.tcl flow/reserved_wires.tcl flow/fold_couplings.py $(ECO_HOOKS) $(FLOW_COMMON) \
+  $(FLOW_DIR)/routed.sum FORCE
+$(FLOW_DIR)/final.sum: flow/final.tcl $(FLOW_COMMON) $(FLOW_DIR)/coupling_eco.sum FORCE
 
 # Rewrite a checksum file only when its content changes
 $(FLOW_DIR)/%.sum:
@@ -101,7 +104,11 @@ $(FLOW_DIR)/routed.odb: $(FLOW_DIR)/routed.sum | $(FLOW_DIR)/global_route.odb
 	$(call pnr_run,detail_route)
 	@cat $(FLOW_DIR)/reports/route.rpt
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sum | $(FLOW_DIR)/routed.odb
+$(FLOW_DIR)/coupling_eco.odb: $(FLOW_DIR)/coupling_eco.sum | $(FLOW_DIR)/routed.odb
+	$(call pnr_run,coupling_eco)
+	@cat $(FLOW_DIR)/reports/coupling_eco.rpt
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sum | $(FLOW_DIR)/coupling_eco.odb
 	$(call pnr_run,final)
 	@cat $(FLOW_DIR)/reports/final.rpt
 
@@ -216,7 +223,7 @@ ci:
 
 # Rebuild every stage from a clean checkout and run the whole sign-off
 signoff: layout views
-	$(MAKE) check-floorplan check-layout four-state scan-shift
+	$(MAKE) check-floorplan check-layout four-state scan-shift reserved-coupling
 	$(SIGNOFF) -j 4
 
 .PHONY: ci signoff

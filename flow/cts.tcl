@@ -227,7 +227,7 @@ report_worst_slack -min
 
 # Repair setup at SS, then hold at both corners
 repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $repair_setup_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] open.tcl]
 
-open_stage routed {ss ff}
+open_stage coupling_eco {ss ff}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 

@@ -54,7 +54,7 @@ repair_timing -setup -setup_margin $repair_setup_margin
 # Repair hold without them, where it is worst
 set_layer_rc -layer M7 -capacitance $m7_capacitance
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $repair_setup_margin
 detailed_placement
 check_placement
 

@@ -13,186 +13,8 @@ file delete -force $coupling_dir/reserved_coupling.rpt
 open_stage final {ss ff}
 set ::clock_tree_built 1
 
-# Read the reserved track list
-set track_file [open $reserved_list]
-set track_xs {}
-foreach line [split [read $track_file] \n] {
-  if {[regexp {^\s*([0-9]+)\s+([0-9.]+)\s*$} $line -> index x]} {
-    lappend track_xs $x
-  } elseif {![regexp {^\s*(#.*)?$} $line]} {
-    error "unparsed line in $reserved_list: $line"
-  }
-}
-close $track_file
-if {[llength $track_xs] == 0} {
-  error "no tracks in $reserved_list"
-}
-puts "reserved_coupling: [llength $track_xs] reserved $reserved_layer tracks"
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set layer [[ord::get_db_tech] findLayer $reserved_layer]
-set wire_width [$layer getWidth]
-set wire_spacing [$layer getSpacing]
-if {$wire_width != round($reserved_width * $dbu)} {
-  error "$reserved_layer default width [expr {double($wire_width) / $dbu}] um differs from the reserved width $reserved_width um"
-}
-set die [$block getDieArea]
-set track_step [expr {round($reserved_pitch * $reserved_every * $dbu)}]
-set track_first [expr {round($reserved_offset * $dbu)}]
-
-# Record a shape that reaches a reserved track within spacing
-# Blocked spans are kept by track index as y ranges in database units.
-proc block_span {xmin ymin xmax ymax} {
-  set reach [expr {$::wire_width / 2 + $::wire_spacing}]
-  set first [expr {int(ceil(double($xmin - $reach - $::track_first) / $::track_step))}]
-  set last [expr {int(floor(double($xmax + $reach - $::track_first) / $::track_step))}]
-  for {set index [expr {max($first, 0)}]} {$index <= $last} {incr index} {
-    set x [expr {$::track_first + $index * $::track_step}]
-    if {$xmax > $x - $reach && $xmin < $x + $reach} {
-      dict lappend ::blocked $index [list [expr {$ymin - $::wire_spacing}] [expr {$ymax + $::wire_spacing}]]
-    }
-  }
-}
-
-# Record the layer's part of a placed via
-# The via's whole outline also holds the lower layer's enclosure, which reaches across the neighbouring tracks.
-proc block_via {via xmin ymin} {
-  set outline [$via getBBox]
-  set dx [expr {$xmin - [$outline xMin]}]
-  set dy [expr {$ymin - [$outline yMin]}]
-  foreach box [$via getBoxes] {
-    if {[$box getTechLayer] eq $::layer} {
-      block_span [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]
-    }
-  }
-}
-
-# Collect supply shapes on the layer
-set blocked [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    continue
-  }
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} {
-          set via [$box getBlockVia]
-        }
-        block_via $via [$box xMin] [$box yMin]
-      } elseif {[$box getTechLayer] eq $layer} {
-        block_span [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      }
-    }
-  }
-}
-puts "reserved_coupling: [dict size $blocked] tracks meet supply shapes"
-
-# Collect macros with geometry on the layer
-set macro_count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    continue
-  }
-  set on_layer 0
-  foreach box [$master getObstructions] {
-    if {[$box getTechLayer] eq $layer} {
-      set on_layer 1
-    }
-  }
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] eq $layer} {
-          set on_layer 1
-        }
-      }
-    }
-  }
-  if {$on_layer} {
-    set box [$inst getBBox]
-    block_span [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    incr macro_count
-  }
-}
-puts "reserved_coupling: $macro_count macros with $reserved_layer geometry"
-
-# Collect signal wires on the layer, and the nets that use it
-set layer_nets {}
-set shape_itr [odb::dbWireShapeItr]
-set shape [odb::dbShape]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} {
-    continue
-  }
-  set on_layer 0
-  $shape_itr begin $wire
-  while {[$shape_itr next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      block_via $via [$shape xMin] [$shape yMin]
-    } elseif {[$shape getTechLayer] eq $layer} {
-      set on_layer 1
-      block_span [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-    }
-  }
-  if {$on_layer} {
-    lappend layer_nets [$net getName]
-  }
-}
-puts "reserved_coupling: [llength $layer_nets] signal nets on $reserved_layer, [dict size $blocked] tracks with shapes in reach"
-
-# Draw the top-level wires
-# Each piece is a net of its own with a port at its south end, because the extraction refuses a net whose metal reaches no pin.
-# A blocked span cuts the wire, and pieces shorter than the layer's minimum area are left out.
-set min_length [expr {round([$layer getArea] / $wire_width)}]
-set half [expr {$wire_width / 2}]
-set piece_count 0
-set cut_count 0
-foreach x_um $track_xs {
-  set x [expr {round($x_um * $dbu)}]
-  set index [expr {($x - $track_first) / $track_step}]
-  if {$x != $track_first + $index * $track_step} {
-    error "track at $x_um um is off the reserved pitch"
-  }
-  set spans {}
-  if {[dict exists $blocked $index]} {
-    set spans [lsort -integer -index 0 [dict get $blocked $index]]
-    incr cut_count
-  }
-  set bottom [$die yMin]
-  set piece 0
-  foreach span [concat $spans [list [list [$die yMax] [$die yMax]]]] {
-    lassign $span low high
-    if {$low - $bottom >= max($min_length, $wire_width)} {
-      set name ${top_net_name}_[expr {$index * $reserved_every}]_$piece
-      set net [odb::dbNet_create $block $name]
-      $net setSigType SIGNAL
-      set bterm [odb::dbBTerm_create $net $name]
-      $bterm setIoType INPUT
-      set bpin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $bpin $layer [expr {$x - $half}] $bottom [expr {$x + $half}] [expr {$bottom + $wire_width}]
-      $bpin setPlacementStatus PLACED
-      set encoder [odb::dbWireEncoder]
-      $encoder begin [odb::dbWire_create $net]
-      $encoder newPath $layer ROUTED
-      $encoder addPoint $x [expr {$bottom + $half}]
-      $encoder addPoint $x [expr {$low - $half}]
-      $encoder end
-      incr piece
-      incr piece_count
-    }
-    set bottom [expr {max($bottom, $high)}]
-  }
-}
-puts "reserved_coupling: $piece_count wires as ${top_net_name}_*, $cut_count tracks cut"
+# Draw a wire on every reserved track
+source [file join [file dirname [info script]] reserved_wires.tcl]
 
 # Extract with the added wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -290,6 +112,10 @@ if {[scale_couplings $filled_spef $scaled_spef $coupling_scale $clock_coupling_s
   error "no couplings to ${top_net_name}_* in $filled_spef"
 }
 scale_couplings $filled_spef $free_spef 0
+
+# Count the couplings twice on clock wires as well, as if the top's nets beside them switched
+set clock_spef $coupling_dir/final_filled_x${coupling_scale}_clock.spef
+scale_couplings $filled_spef $clock_spef $coupling_scale $coupling_scale
 
 # Find the worst slack, total negative slack and endpoint slacks of a scene
 proc scene_slack {scene delay} {
@@ -390,6 +216,7 @@ time_case normal $flow_dir/final.spef
 time_case filled $filled_spef
 time_case filled_x$coupling_scale $scaled_spef
 time_case filled_x0 $free_spef
+time_case clock_x$coupling_scale $clock_spef
 
 # Take the worse of one and zero couplings for hold
 set hold_case filled
@@ -451,14 +278,29 @@ set hold_worst [dict get $cases $hold_case hold_worst]
 puts $out ""
 puts $out [format "setup with the filled extraction: %.1f ps (x1), %.1f ps (%s)" $setup_filled $setup_worst $setup_case]
 puts $out [format "hold with the filled extraction: %.1f ps (%s, the worse of x1 and x0)" $hold_worst $hold_case]
+
+# Judge the quiet-track requirement
+# Where the clock case meets every limit too, the top need not keep its nets beside the block's clock wires quiet.
+set clock_case clock_x$coupling_scale
+set clock_met [expr {[dict get $cases $clock_case setup_worst] >= 0 && [dict get $cases $clock_case hold_worst] >= 0 &&
+  [llength [dict get $cases $clock_case slew_violations]] == 0}]
+puts $out [format "with clock couplings scaled by %s too: setup %.1f ps, hold %.1f ps, %d pins over their slew limit, quiet tracks %s" \
+  $coupling_scale [dict get $cases $clock_case setup_worst] [dict get $cases $clock_case hold_worst] \
+  [llength [dict get $cases $clock_case slew_violations]] [expr {$clock_met ? "not needed" : "needed"}]]
 close $out
 puts "reserved_coupling: wrote $report"
 
-# Fail on negative slack or a slew over its limit with the added wires
-set slew_over [llength [dict get $cases $setup_case slew_violations]]
-set slew_over_filled [llength [dict get $cases filled slew_violations]]
-if {min($setup_worst, $setup_filled) < 0 || $hold_worst < 0 || $slew_over > 0 || $slew_over_filled > 0} {
-  error [format "limits missed with the filled extraction: setup %.1f ps, hold %.1f ps, %d pins over their slew limit (x1), %d (%s)" \
-    [expr {min($setup_worst, $setup_filled)}] $hold_worst $slew_over_filled $slew_over $setup_case]
+# Fail on negative slack or a slew over its limit in any of the four cases
+set missed {}
+foreach name [list normal filled $setup_case filled_x0] {
+  set figures [dict get $cases $name]
+  set slew_over [llength [dict get $figures slew_violations]]
+  if {[dict get $figures setup_worst] < 0 || [dict get $figures hold_worst] < 0 || $slew_over > 0} {
+    lappend missed [format "%s (setup %.1f ps, hold %.1f ps, %d pins over their slew limit)" $name \
+      [dict get $figures setup_worst] [dict get $figures hold_worst] $slew_over]
+  }
 }
-puts "reserved_coupling: slack and slews met with the filled extraction"
+if {[llength $missed] > 0} {
+  error "limits missed: [join $missed {, }]"
+}
+puts "reserved_coupling: slack and slews met with the tracks empty and filled"
