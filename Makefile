@@ -131,19 +131,44 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/picture.tcl
 VIEWS_DIR ?= $(BUILD)/views
 export VIEWS_DIR
 
-views: $(FLOW_DIR)/final.gds flow/views.tcl
+views: $(FLOW_DIR)/final.gds flow/views.tcl flow/views_sdc.tcl
 	@mkdir -p $(VIEWS_DIR)/constraints
+	@rm -f $(VIEWS_DIR)/constraints/*.sdc
 	@for view in lef ss ff; do \
 	  echo "views: $$view"; \
 	  VIEW=$$view $(PNR) $(PNR_FLAGS) -log $(VIEWS_DIR)/$$view.log flow/views.tcl > /dev/null || \
 	    { tail -n 20 $(VIEWS_DIR)/$$view.log; exit 1; }; \
 	done
+	@for corner in ss ff; do for mode in func shift; do \
+	  echo "views: $$mode constraints at $$corner"; \
+	  VIEW_MODE=$$mode VIEW_CORNER=$$corner $(PNR) $(PNR_FLAGS) -log $(VIEWS_DIR)/sdc_$${mode}_$$corner.log \
+	    flow/views_sdc.tcl > /dev/null || { tail -n 20 $(VIEWS_DIR)/sdc_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/harare_lpm.gds
 	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/harare_lpm.v
 	cp $(FLOW_DIR)/final.spef $(VIEWS_DIR)/harare_lpm.spef
-	cp constraints/*.sdc $(VIEWS_DIR)/constraints/
 	cp $(FLOW_DIR)/reserved_m7_tracks.txt $(FLOW_DIR)/scan_chains.txt $(VIEWS_DIR)/
+	$(PYTHON) checks/reserved_tracks.py $(VIEWS_DIR)/harare_lpm.lef --lef $(TECH_LEF) \
+	  --tracks $(FLOW_DIR)/reserved_m7_tracks.txt
 	@ls -l $(VIEWS_DIR)
+
+# Hand-off constraints against the block's own, and the timing models against the netlist
+check-views:
+	tclsh checks/views_constraints.tcl -views $(VIEWS_DIR) -mode func -corner ss
+	tclsh checks/views_constraints.tcl -views $(VIEWS_DIR) -mode shift -corner ss
+	tclsh checks/views_constraints.tcl -views $(VIEWS_DIR) -mode func -corner ff
+	tclsh checks/views_constraints.tcl -views $(VIEWS_DIR) -mode shift -corner ff
+	tclsh checks/model_arcs.tcl -views $(VIEWS_DIR)
+
+# Show that the hand-off constraints check fails on a changed budget
+test-views-checks:
+	@tclsh checks/views_constraints.tcl -views $(VIEWS_DIR) -extra tests/cases/views_constraints_bad.sdc \
+	  -work $(BUILD)/views_check_bad > $(BUILD)/views_check_bad.log 2>&1; status=$$?; \
+	tail -n 20 $(BUILD)/views_check_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q "FAULT slacks differ by more than .*request inputs setup" $(BUILD)/views_check_bad.log; then \
+	  echo "test-views-checks: FAIL, the bad case did not fail on its budget"; exit 1; fi
+
+.PHONY: check-views test-views-checks
 
 .PHONY: views
 
@@ -179,6 +204,11 @@ test-checks:
 	$(PYTHON) checks/reserved_tracks.py tests/cases/reserved_tracks_clean.def --lef $(TECH_LEF)
 	@echo "test-checks: reserved tracks, shapes on reserved tracks"
 	@if $(PYTHON) checks/reserved_tracks.py tests/cases/reserved_tracks_bad.def --lef $(TECH_LEF); then \
+	  echo "test-checks: FAIL, the bad case passed"; exit 1; fi
+	@echo "test-checks: reserved tracks, clean abstract"
+	$(PYTHON) checks/reserved_tracks.py tests/cases/reserved_tracks_clean.lef --lef $(TECH_LEF)
+	@echo "test-checks: reserved tracks, abstract with a pin, an obstruction and a via on reserved tracks"
+	@if $(PYTHON) checks/reserved_tracks.py tests/cases/reserved_tracks_bad.lef --lef $(TECH_LEF); then \
 	  echo "test-checks: FAIL, the bad case passed"; exit 1; fi
 	@echo "test-checks: floorplan, bad case"
 	@if CHECK_DEF=tests/cases/floorplan_bad.def CHECK_CHAINS=tests/cases/floorplan_bad_chains.txt \

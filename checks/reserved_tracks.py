@@ -29,7 +29,7 @@ def read_lef_vias(paths):
                 words = line.split()
                 if not words:
                     continue
-                if words[0] == "VIA" and len(words) > 1:
+                if words[0] == "VIA" and len(words) > 1 and ";" not in words:
                     name = words[1]
                     vias[name] = []
                 elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
@@ -169,24 +169,200 @@ def wire_shapes(statement, units, lef_vias, def_vias, special):
         index += 1
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Count block shapes on the reserved M7 tracks of a DEF.")
-    parser.add_argument("def_file")
-    parser.add_argument("--lef", action="append", default=[], help="LEF with fixed vias (repeat)")
-    parser.add_argument("--tracks", help="reserved track list, index and x in um per line")
-    arguments = parser.parse_args()
+def lef_tokens(text):
+    # Split LEF text into words and statement ends, without comments
+    text = re.sub(r"#[^\n]*", "", text)
+    return re.findall(r'"[^"]*"|;|[^\s;]+', text)
 
+
+def lef_statement(tokens, index):
+    # Return the words up to the next ';' and the index after it
+    end = index
+    while end < len(tokens) and tokens[end] != ";":
+        end += 1
+    if end == len(tokens):
+        fail(f"LEF statement '{' '.join(tokens[index:index + 6])}' has no ';'")
+    return tokens[index:end], end + 1
+
+
+def skip_block(tokens, index, name):
+    # Return the index after 'END name'
+    while index + 1 < len(tokens) and not (tokens[index] == "END" and tokens[index + 1] == name):
+        index += 1
+    if index + 1 >= len(tokens):
+        fail(f"LEF block {name} has no END")
+    return index + 2
+
+
+def lef_numbers(words, path):
     try:
-        text = open(arguments.def_file).read()
+        return [float(word) for word in words]
+    except ValueError:
+        fail(f"{path}: unparsed coordinates in '{' '.join(words)}'")
+
+
+def read_geometry(tokens, index, path, vias, shapes, owner, origin, units):
+    # Collect the M7 x spans of one PORT or OBS, in database units, up to its END
+    layer = None
+    width = 0.0
+    while True:
+        if index >= len(tokens):
+            fail(f"{path}: {owner} has no END")
+        if tokens[index] == "END":
+            return index + 1
+        words, index = lef_statement(tokens, index)
+        keyword = words[0]
+        if keyword == "LAYER":
+            layer = words[1]
+            continue
+        if keyword == "WIDTH":
+            width = lef_numbers(words[1:2], path)[0]
+            continue
+        if keyword == "CLASS":
+            continue
+        if len(words) > 2 and words[1] == "MASK":
+            words = [keyword] + words[3:]
+        if keyword in ("RECT", "VIA") and len(words) != (5 if keyword == "RECT" else 4) \
+                or keyword in ("POLYGON", "PATH") and (len(words) < 3 or len(words) % 2 == 0):
+            fail(f"{path}: unparsed statement in {owner}: {' '.join(words)}")
+        if keyword == "RECT":
+            x0, _, x1, _ = lef_numbers(words[1:5], path)
+            spans = [(min(x0, x1), max(x0, x1))]
+        elif keyword == "POLYGON":
+            xs = lef_numbers(words[1:], path)[0::2]
+            spans = [(min(xs), max(xs))]
+        elif keyword == "PATH":
+            xs = lef_numbers(words[1:], path)[0::2]
+            spans = [(min(xs) - width / 2, max(xs) + width / 2)]
+        elif keyword == "VIA":
+            x = lef_numbers(words[1:2], path)[0]
+            if words[3] not in vias:
+                fail(f"{path}: {owner} uses via {words[3]}, which no LEF given defines")
+            spans = [(x + x0, x + x1) for x0, x1 in vias[words[3]]]
+            shapes.extend((owner, (round((origin + x0) * units), round((origin + x1) * units))) for x0, x1 in spans)
+            continue
+        else:
+            fail(f"{path}: unparsed statement in {owner}: {' '.join(words)}")
+        if layer == LAYER:
+            shapes.extend((owner, (round((origin + x0) * units), round((origin + x1) * units))) for x0, x1 in spans)
+
+
+def read_abstract(path, lef_paths):
+    # Collect the M7 shapes of a LEF abstract's pins and obstructions, against the macro's origin
+    try:
+        text = open(path).read()
     except OSError as error:
-        fail(f"cannot read {arguments.def_file}: {error}")
+        fail(f"cannot read {path}: {error}")
+    vias = read_lef_vias(lef_paths + [path])
+    tokens = lef_tokens(text)
+    units = 1000
+    macro = None
+    size = None
+    origin = 0.0
+    shapes = []
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "UNITS":
+            end = skip_block(tokens, index, "UNITS")
+            block = tokens[index:end]
+            if "DATABASE" in block:
+                units = int(float(block[block.index("DATABASE") + 2]))
+            index = end
+        elif token in ("VIA", "VIARULE", "SITE", "LAYER", "NONDEFAULTRULE") and index + 1 < len(tokens):
+            index = skip_block(tokens, index + 2, tokens[index + 1])
+        elif token == "PROPERTYDEFINITIONS":
+            index = skip_block(tokens, index, "PROPERTYDEFINITIONS")
+        elif token == "END" and index + 1 < len(tokens) and tokens[index + 1] == "LIBRARY":
+            break
+        elif token == "MACRO":
+            if macro is not None:
+                fail(f"{path}: more than one MACRO")
+            macro = tokens[index + 1]
+            index += 2
+            while True:
+                if index >= len(tokens):
+                    fail(f"{path}: MACRO {macro} has no END")
+                token = tokens[index]
+                if token == "END" and index + 1 < len(tokens) and tokens[index + 1] == macro:
+                    index += 2
+                    break
+                if token == "PIN":
+                    name = tokens[index + 1]
+                    index += 2
+                    while True:
+                        if index + 1 >= len(tokens):
+                            fail(f"{path}: PIN {name} has no END")
+                        if tokens[index] == "END" and tokens[index + 1] == name:
+                            index += 2
+                            break
+                        if tokens[index] == "PORT":
+                            index = read_geometry(tokens, index + 1, path, vias, shapes, f"pin {name}", origin, units)
+                        else:
+                            _, index = lef_statement(tokens, index)
+                elif token == "OBS":
+                    index = read_geometry(tokens, index + 1, path, vias, shapes, "obstruction", origin, units)
+                else:
+                    words, index = lef_statement(tokens, index)
+                    if words[0] == "SIZE" and len(words) == 4 and words[2] == "BY":
+                        size = lef_numbers([words[1], words[3]], path)
+                    elif words[0] == "ORIGIN":
+                        origin = lef_numbers(words[1:2], path)[0]
+        else:
+            _, index = lef_statement(tokens, index)
+    if macro is None or size is None:
+        fail(f"{path}: no MACRO with a SIZE")
+    return macro, units, 0, round(size[0] * units), shapes
+
+
+def read_def_layout(path, lef_paths):
+    # Collect the M7 shapes of a DEF's nets, pins and fill, with its units and die
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
     units_match = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
     die_match = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
     if not units_match or not die_match:
         fail("no UNITS or DIEAREA in the DEF")
     units = int(units_match.group(1))
     die_x0, _, die_x1, _ = (int(value) for value in die_match.groups())
-    print(f"reserved_tracks: {arguments.def_file}, {units} units per um")
+    lef_vias = read_lef_vias(lef_paths)
+    def_vias = read_def_vias(text)
+    shapes = []
+    for name, special in (("SPECIALNETS", True), ("NETS", False)):
+        for statement in statements(section(text, name)):
+            net = statement.split()[1]
+            for span in wire_shapes(statement, units, lef_vias, def_vias, special):
+                shapes.append((net, span))
+    for statement in statements(section(text, "PINS")):
+        for match in re.finditer(r"\+ LAYER (\S+).*?\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*?\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement):
+            if match.group(1) == LAYER:
+                x0, x1, x = int(match.group(2)), int(match.group(4)), int(match.group(6))
+                shapes.append((statement.split()[1], (x + min(x0, x1), x + max(x0, x1))))
+    for statement in statements(section(text, "FILLS")):
+        if f"LAYER {LAYER}" in statement:
+            values = [int(value) for value in re.findall(r"-?\d+", statement.split("RECT", 1)[-1])]
+            shapes.append(("fill", (min(values[0::2]), max(values[0::2]))))
+    return units, die_x0, die_x1, shapes
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Count block shapes on the reserved M7 tracks of a DEF or a LEF abstract.")
+    parser.add_argument("layout", help="routed DEF, or the block's LEF abstract (*.lef)")
+    parser.add_argument("--lef", action="append", default=[], help="LEF with fixed vias (repeat)")
+    parser.add_argument("--tracks", help="reserved track list, index and x in um per line")
+    arguments = parser.parse_args()
+
+    # Read the block's shapes
+    if arguments.layout.endswith(".lef"):
+        macro, units, die_x0, die_x1, shapes = read_abstract(arguments.layout, arguments.lef)
+        print(f"reserved_tracks: {arguments.layout}, abstract of {macro}, {units} units per um")
+        where = "pins and obstructions"
+    else:
+        units, die_x0, die_x1, shapes = read_def_layout(arguments.layout, arguments.lef)
+        print(f"reserved_tracks: {arguments.layout}, {units} units per um")
+        where = "nets, pins and fill"
 
     # Find the reserved tracks
     if arguments.tracks:
@@ -203,42 +379,24 @@ def main():
     half = WIRE_UM * units / 2
     spans = [(x - half, x + half) for x in sorted(reserved)]
     print(f"reserved_tracks: {len(spans)} reserved {LAYER} tracks")
+    print(f"reserved_tracks: {len(shapes)} {LAYER} shapes in {where}")
 
-    lef_vias = read_lef_vias(arguments.lef)
-    def_vias = read_def_vias(text)
-
-    # Collect the block's M7 shapes
-    shapes = []
-    for name, special in (("SPECIALNETS", True), ("NETS", False)):
-        for statement in statements(section(text, name)):
-            net = statement.split()[1]
-            for span in wire_shapes(statement, units, lef_vias, def_vias, special):
-                shapes.append((net, span))
-    for statement in statements(section(text, "PINS")):
-        for match in re.finditer(r"\+ LAYER (\S+).*?\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*?\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement):
-            if match.group(1) == LAYER:
-                x0, x1, x = int(match.group(2)), int(match.group(4)), int(match.group(6))
-                shapes.append((statement.split()[1], (x + min(x0, x1), x + max(x0, x1))))
-    for statement in statements(section(text, "FILLS")):
-        if f"LAYER {LAYER}" in statement:
-            numbers = [int(value) for value in re.findall(r"-?\d+", statement.split("RECT", 1)[-1])]
-            shapes.append(("fill", (min(numbers[0::2]), max(numbers[0::2]))))
-    print(f"reserved_tracks: {len(shapes)} {LAYER} shapes in nets, pins and fill")
-
-    # Count shapes that overlap a reserved wire
+    # Count shapes that overlap a reserved wire, and the tracks that they block
     starts = [span[0] for span in spans]
+    ends = [span[1] for span in spans]
     hits = []
+    blocked = set()
     for net, (x0, x1) in shapes:
-        index = bisect.bisect_right(starts, x1) - 1
-        while index >= 0 and spans[index][1] > x0:
-            if spans[index][0] < x1:
-                hits.append((net, x0, x1, spans[index]))
-                break
-            index -= 1
+        first = bisect.bisect_right(ends, x0)
+        last = bisect.bisect_left(starts, x1)
+        if first < last:
+            hits.append((net, x0, x1, spans[first]))
+            blocked.update(range(first, last))
     for net, x0, x1, span in hits[:10]:
         centre = (span[0] + span[1]) / 2 / units
         print(f"reserved_tracks: {net} shape {x0 / units:.3f} to {x1 / units:.3f} um on the track at {centre:.3f} um")
-    print(f"reserved_tracks: {len(hits)} shapes on reserved tracks (target 0)")
+    print(f"reserved_tracks: {len(hits)} shapes on reserved tracks (target 0), "
+          f"{len(blocked)} of {len(spans)} tracks blocked")
     if hits:
         fail(f"{len(hits)} shapes on reserved {LAYER} tracks")
     print("reserved_tracks: PASS")
