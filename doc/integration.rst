@@ -23,6 +23,16 @@ block's rows and tracks line up with the top's, and so does the list of
 reserved tracks. Other orientations move the pins and the reserved tracks
 against the top's plan and are not supported.
 
+Keep the kit's track phase at the top. The block's M7 tracks lie at
+x = 0.016 + 0.064 n um from its origin, the kit's M7 pitch and offset. A track
+grid is the sequence offset + n x pitch, so two grids with the same pitch line
+up only if their offsets differ by a whole number of pitches (PDVerse PnR
+Interview Handbook, question "What do routing-track pitch and offset mean?",
+Technical Explanation). Because 8.64 um is 135 M7 pitches, an origin on the
+8.64 um grid keeps the phase. In DEF the block's M7 tracks are a TRACKS X
+statement, which lists x coordinates of vertical lines (LEF/DEF 5.8 Language
+Reference, DEF section Tracks; LEF section Layer, PITCH and OFFSET).
+
 Pins
 ====
 
@@ -64,26 +74,62 @@ Reserved M7 tracks
 ==================
 
 The block keeps every third M7 track free for the top, at x = 0.016 + 0.192 k
-um from the block origin, for k = 0 to 2744 (2,745 tracks). A script
-writes the list from the outline when the floorplan is built, and it is handed
-over with the views. Add the block's x position to each entry to get the top's
-coordinates.
+um from the block origin, for k = 0 to 2744 (2,745 tracks). They are the
+kit's M7 tracks n = 3k, counted from the block origin with the kit's pitch
+(0.064 um) and offset (0.016 um). The floorplan script writes the list from
+the outline, and it is handed over as ``reserved_m7_tracks.txt``. Add the
+block's x position to each entry to get the top's coordinates.
 
 Each reserved track is covered inside the block by a routing blockage of one
-minimum-width wire, 0.032 um, over the full height. You can route a
-minimum-width M7 wire on any reserved track across the block. Do not use wider
-wires there, because the block's wires on the neighbouring tracks keep only
-the minimum spacing. The routed block holds no shape on a reserved track,
-which its own check counts.
+minimum-width wire, 0.032 um, over the full height, and the power grid's M7
+straps sit on free tracks only. You can route a minimum-width M7 wire on any
+reserved track across the block. Do not use wider wires there, because the
+block's wires on the neighbouring tracks keep only the minimum spacing. The
+routed block holds no shape on a reserved track, and neither does the LEF
+abstract, whose M7 obstructions follow the block's own shapes. The
+reserved-track check counts both.
+
+The block was closed with a wire on every reserved track. Its slews, setup and
+hold are met with the tracks empty and with the top's wires beside every block
+wire, their couplings counted once and twice on signal nets (run r10).
 
 Keep your nets quiet on the reserved spans beside the block's M7 clock wires,
-listed in ``quiet_tracks.txt`` with the views (1,427 spans, 9,259 um in all,
-0.8% of the reserved track length). A supply net, a static net or no wire
-there is fine. The block's clock timing counts a neighbour there once, and a
-wire switching against the clock would shift the block's clock arrivals. On
-the other reserved spans, the block's signal slews and setup were repaired
-with a neighbour switching the other way, but 30 pins can still exceed the
-70 ps slew limit by up to 41 ps in that worst case (run r07).
+listed in ``quiet_tracks.txt`` with the views (1,372 spans on 700 tracks,
+8,964 um in all, 0.8% of the reserved track length). A supply net, a static
+net or no wire there is fine. With the couplings on clock wires counted twice
+as well, for nets there switching against the clock, the clock risers on M7
+reach 110.7 ps of slew and the block fails setup by 2.6 ps and hold by
+1.7 ps, as the table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Extraction (``make reserved-coupling``, run r10)
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Worst M7 clock slew (ps)
+     - Pins over limit
+   * - Tracks empty
+     - +32.0
+     - +13.0
+     - 54.6
+     - 0
+   * - Top's wires, couplings once
+     - +30.0
+     - +8.4
+     - 69.9
+     - 0
+   * - Top's wires, twice on signal nets, once on clock nets
+     - +15.7
+     - +8.4
+     - 69.9
+     - 0
+   * - Top's wires, twice on clock nets too
+     - -2.6
+     - -1.7
+     - 110.7
+     - 43
 
 Power
 =====
@@ -127,14 +173,15 @@ Clocks
 
 ``clk`` and ``pclk`` are asynchronous. Inside the block ``clk`` is buffered
 from a root at the ``clk`` pin and ``pclk`` has a small tree of its own. The
-port budgets count from the mean clock arrival at the block's registers, so the
+port budgets count from the clock arrival at the block's registers, so the
 block's insertion delay cancels at its ports only if the top balances to it.
 Balance the top's tree so that the clock reaches the block's ``clk`` pin
 earlier than the neighbours' registers by the block's insertion delay.
 
-Balance the top to the insertion delays in the table. They are the mean
-arrival at the block's registers, measured from the clock pin by the layout
-reports of the final stage (layout of commit 5a8bd80, run r07).
+The table gives the mean of the latest clock arrival over the block's
+registers, from the clock pin, as the final stage's clock report measures it
+with the reserved tracks empty (layout of commit 59548d4). With the top's
+wires on the reserved tracks the ``clk`` arrivals at SS are 30 to 60 ps later.
 
 .. list-table::
    :header-rows: 1
@@ -143,19 +190,29 @@ reports of the final stage (layout of commit 5a8bd80, run r07).
    * - Clock
      - Insertion delay at SS (ps)
      - Insertion delay at FF (ps)
-   * - ``clk``, mean arrival at the registers
-     - 402.6
-     - 254.8
-   * - ``pclk``, mean arrival at the registers
-     - 196.2
-     - 120.3
+   * - ``clk``, mean latest arrival at the registers
+     - 402.7
+     - 256.0
+   * - ``clk``, mean latest arrival at the SRAM clock pins
+     - 440.5
+     - 284.0
+   * - ``pclk``, mean latest arrival at the registers
+     - 193.5
+     - 117.7
+
+The block's own constraints take one register whose arrival lies nearest the
+mean as the reference of every port budget. The hand-off constraints write
+that register's early and late arrivals as numbers into the port delays, with
+the SS files on the extraction with the top's wires and the FF files on the
+one without. Their headers name the register and give the arrivals.
 
 Port budgets
 ============
 
-The block's ports leave the top these budgets, counted from the mean clock
-arrival at the block's registers. Hold is checked against an outside delay
-of 0 ps, so data at an input must not change before that arrival.
+The block's ports leave the top these budgets, counted from the reference
+clock arrival at the block's registers. Hold is checked against an outside
+delay of 0 ps, so data at an input must not change before that arrival. The
+hand-off constraints hold the same budgets as plain numbers.
 
 .. list-table::
    :header-rows: 1
@@ -199,64 +256,120 @@ table:
 Reset and power-up
 ==================
 
-Assert both ``rst_n`` and ``presetn`` at power-up, with both clocks running.
-The flops reset synchronously, so a reset has no effect while its clock is
-stopped. The two resets must overlap:
+Each reset enters its own synchroniser, and the logic behind it resets
+synchronously, so its clock must run while the reset is asserted. Your reset
+generators must meet these minimum widths:
 
-* Hold ``presetn`` low for at least three ``pclk`` cycles.
-* Keep ``rst_n`` low until ``presetn`` has been low for those three cycles,
-  and for at least eight ``clk`` cycles.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
 
-The two resets can then be released in either order. A reset in operation
-must also be long enough for its synchroniser. Hold ``rst_n`` low for at least
-three ``clk`` cycles and ``presetn`` for at least two ``pclk`` cycles. If the core reset ends
-before the APB reset has taken effect, the answer toggle of the clock
-crossing, which has no reset, can hold an unknown value, and an APB access to
-the core can hang or an operation that was never requested can run.
+   * - Reset
+     - Minimum low time
+     - Reason
+   * - ``rst_n``
+     - three ``clk`` cycles
+     - A pulse seen at one edge only leaves the port logic in reset for a
+       cycle while ``req{p}_ready`` is already 1, and a request can be lost.
+   * - ``presetn``
+     - two ``pclk`` cycles
+     - The synchroniser must see it at one edge or more.
+   * - both, at power-up
+     - ``presetn`` three ``pclk`` cycles, and ``rst_n`` low until then and
+       for at least eight ``clk`` cycles
+     - The core reset must not end before the APB reset has taken effect.
+       Otherwise the answer toggle of the clock crossing, which has no reset,
+       can hold an unknown value, and an APB access to the core can hang or
+       an operation that was never requested can run.
+
+The two resets can then be released in either order. Each reset alone does
+the following (the Harare-LPM Interface, section Reset, gives the cycle
+counts):
+
+* ``rst_n`` closes ``req{p}_ready``, drops the requests in flight without a
+  result, and clears every root pointer's valid bit. The table entries and the
+  ``bank`` and ``base`` fields of the root pointers stay, so lookups return
+  status 1 until you write the root pointers again. APB local registers keep
+  working, and core accesses pending at the reset end with ``pslverr``.
+* ``presetn`` resets the APB side only. Lookups, the error counters, the
+  table and the root pointers are not affected. An access in progress is
+  abandoned, and a table or root write is either written whole or not at
+  all. Until the reset takes effect, an access answered just before the fall
+  can drive ``pready`` for up to two cycles with ``psel`` already 0.
 
 The SRAM contents are undefined after power-up. Write every entry that a
-valid root pointer can reach before you set that pointer's valid bit. A core
-reset keeps the table and the bank and base of every root pointer, but clears
-every valid bit, so rewrite the root pointers after it. The effect of each
-reset alone is given in the Harare-LPM Interface, section Reset.
+valid root pointer can reach before you set that pointer's valid bit.
+
+Scan
+====
 
 Hold ``scan_en`` at 0 in functional mode. In shift mode both clocks run at
-10 ns. The block has 16 chains, chains 0 to 14 on ``clk`` and chain 15 on
-``pclk``, and their order and lengths are given with the netlist.
+10 ns and ``scan_en`` is 1. The block has 16 chains, chains 0 to 14 on
+``clk`` and chain 15 on ``pclk``, each from ``scan_in[i]`` to ``scan_out[i]``.
+``scan_chains.txt`` lists each chain's flops in shift order with their
+polarity, and the shift-mode constraints are the ``shift`` files of the
+hand-off constraints. Every chain starts at the flop nearest its ``scan_in``
+pin and ends at the flop nearest its ``scan_out`` pin.
 
 Hand-off views
 ==============
 
-``make views`` builds these views from the routed block into ``build/views``.
+``make views`` builds these views from the routed block into ``build/views``,
+and ``make check-views`` times the constraints and the models against the
+netlist.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - View
-     - Contents
+     - Contents and source
    * - ``harare_lpm.gds``
-     - The block's layout with the standard cells merged. The SRAMs stay
-       references to ``fakeram7_2048x39``, which has no layout in the kit.
+     - The merged GDS that sign-off reads: the routed layout with the
+       standard cells merged. The SRAMs stay references to
+       ``fakeram7_2048x39``, which has no layout in the kit.
    * - ``harare_lpm.lef``
-     - Outline, pins, supply pins and obstructions that follow the block's
-       own shapes, so the reserved M7 tracks stay open
-   * - ``harare_lpm_ss.lib``, ``harare_lpm_ff.lib``
-     - Timing models at SS and FF, each written in a session with only its
-       corner loaded and without the port driving cell
+     - Outline, pins on their planned edges and layers, supply pins, and
+       obstructions that follow the block's own shapes. Its M7 obstructions
+       are written without merging and without the reserved-track
+       blockages, so every reserved track stays open across the block.
+   * - ``harare_lpm_ss.lib``
+     - Timing model at SS, written with the SS corner alone and without the
+       port driving cell, on the extraction with the top's wires on every
+       reserved track (their couplings counted once, as ground)
+   * - ``harare_lpm_ff.lib``
+     - Timing model at FF, written with the FF corner alone and without the
+       port driving cell, on the extraction with the tracks empty
    * - ``harare_lpm.v``
      - The scan-inserted netlist of the routed block
-   * - ``harare_lpm.spef``
-     - Parasitics of the routed block, from the kit's one set of RC rules
-   * - ``constraints/``
-     - Constraints for the functional and shift modes, with the aging
-       derates
+   * - ``harare_lpm.spef``, ``harare_lpm_filled.spef``
+     - Parasitics with the tracks empty (used at FF), and with the top's
+       wires on the reserved tracks folded into ground capacitance (used at
+       SS), both from the kit's one set of RC rules
+   * - ``constraints/harare_lpm_{func,shift}_{ss,ff}.sdc``
+     - Constraints for each mode and corner, plain SDC that needs only the
+       Liberty: clocks, uncertainties, case analysis, port budgets as
+       numbers, the reset and crossing bounds, and the OCV and aging derates
    * - ``reserved_m7_tracks.txt``, ``quiet_tracks.txt``
      - The reserved M7 tracks of the outline, and the spans beside the
        block's clock wires that you keep quiet
    * - ``scan_chains.txt``
      - Order, length and polarity of the 16 scan chains
 
+Use the models with the constraints of their own corner, and keep the
+derates. The models' setup and hold arcs carry the derates already, but their
+clock-to-output arcs and clock insertion do not, and without the derates they
+are up to 101 ps optimistic for setup. The models also read the reset bounds
+too loosely by the clock insertion delay, so time ``rst_n`` and ``presetn``
+on the netlist. The models are written in the functional mode only. SRAM arcs
+come from a typical-only view, so they are estimates and carry the SRAM
+derate.
+
 The scripts that derive the grade's Liberty set from the installed kit are in
-``grade/``. SRAM arcs in the timing models come from a typical-only view, so
-they are estimates and carry the SRAM derate.
+``grade/``. ``make grade`` runs them into ``build/grade/lib``. To run them on
+their own from the installed kit, for each corner (SS, TT, FF):
+
+.. code-block:: sh
+
+   tclsh grade/derive_liberty.tcl -kit $FLOW_HOME/platforms/asap7/lib/NLDM -corner SS -out DIR
+   tclsh grade/check_liberty.tcl -set DIR

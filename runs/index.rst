@@ -89,3 +89,19 @@ uncertainty, in ps. Area is the standard-cell and macro area reported by the sta
      - 0
      - 13 (V7.M7.EN.1)
      - 124,361
+   * - `r09 <r09_strap_ends.rst>`_
+     - power grid, M7 strap ends carried past their cuts
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - 0 cuts short (own count)
+     - not placed
+   * - `r10 <r10_coupling_eco.rst>`_
+     - GDS, repair stage with the top's wires on the reserved tracks
+     - +27.7 (flow)
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 124,239
