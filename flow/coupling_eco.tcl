@@ -17,6 +17,12 @@ set eco_rounds [setting_from_env ECO_ROUNDS 4]
 set stuck_clock_nets {}
 set eco_hold_margin 5
 set split_buffer BUFx4f_ASAP7_75t_R
+set clock_split_buffer BUFx12f_ASAP7_75t_L
+
+# Keep 5% of the 45 ps clock pin limit in hand
+# Sign-off's extraction read a clock gate's pin 1.8 ps slower than this stage's, 45.2 ps where the stage saw 43.4 ps.
+set clock_pin_limit 45.0
+set clock_pin_aim [expr {0.95 * $clock_pin_limit}]
 file mkdir $eco_dir
 
 # Read the router's incremental steps
@@ -76,6 +82,12 @@ proc limits_and_slack {} {
       }
     }
   }
+  foreach {pin_name slew} [close_clock_pins] {
+    if {$slew <= $::clock_pin_limit} {
+      incr over
+      puts $::eco_report [format "  close: %s %.2f ps, aim %.2f ps" $pin_name $slew $::clock_pin_aim]
+    }
+  }
   with_output_to_variable text {report_worst_slack -max -digits 1}
   if {![regexp {worst slack max (-?[0-9.]+)} $text -> setup]} {
     error "no setup slack in: $text"
@@ -85,6 +97,18 @@ proc limits_and_slack {} {
     error "no hold slack in: $text"
   }
   return [list $over $setup $hold]
+}
+
+# List the register and clock-gate clock pins over the aim, with their slews
+proc close_clock_pins {} {
+  set found {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $::clock_pin_aim} {
+      lappend found [get_full_name $pin] $slew
+    }
+  }
+  return $found
 }
 
 # Time the three extractions: tracks empty, couplings twice and once
@@ -229,10 +253,13 @@ set clock_families [list $cts_buffers {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3
 proc upsize_clock_drivers {} {
   with_output_to_variable text {report_check_types -max_slew -violators}
   set drivers [dict create]
+  set pin_names [dict keys [close_clock_pins]]
   foreach line [split $text \n] {
-    if {![regexp {^\s*(\S+)\s+.*\(VIOLATED\)\s*$} $line -> pin_name]} {
-      continue
+    if {[regexp {^\s*(\S+)\s+.*\(VIOLATED\)\s*$} $line -> pin_name]} {
+      lappend pin_names $pin_name
     }
+  }
+  foreach pin_name $pin_names {
     set pin [get_pins -quiet $pin_name]
     if {$pin eq ""} {
       continue
@@ -270,6 +297,46 @@ proc upsize_clock_drivers {} {
   return $sized
 }
 
+# Buffer the clock pins over the aim whose driver is already the largest, midway along the wire
+# Nets taken off the reserved layer in the same round wait for their new route.
+proc split_clock_pins {moved} {
+  set moved_names [lmap net $moved {$net getName}]
+  set dbu [$::block getDbUnitsPerMicron]
+  set split {}
+  foreach {pin_name slew} [close_clock_pins] {
+    set pin [get_pins $pin_name]
+    set net [$::block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL" || [lsearch -exact $::stuck_clock_nets [$net getName]] < 0 ||
+        [lsearch -exact $moved_names [$net getName]] >= 0} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getBBox]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set load [[$::block findInst [get_name [get_cells -of_objects $pin]]] getBBox]
+    set x [expr {([$driver xMin] + [$driver xMax] + [$load xMin] + [$load xMax]) / 4.0 / $dbu}]
+    set y [expr {([$driver yMin] + [$driver yMax] + [$load yMin] + [$load yMax]) / 4.0 / $dbu}]
+    set buffer [insert_buffer -buffer_cell $::clock_split_buffer -load_pins $pin -location [list $x $y] \
+      -buffer_name clock_split]
+    if {[catch {get_name $buffer} buffer_name]} {
+      set buffer_name [$buffer getName]
+    }
+    foreach iterm [[$::block findInst $buffer_name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getNet] setSigType CLOCK
+      }
+    }
+    lappend split [format "%s %.2f" $pin_name $slew]
+  }
+  return $split
+}
+
 set eco_report [open $report_dir/coupling_eco.rpt w]
 puts $eco_report "Repair with a wire on every reserved $reserved_layer track: limits over (slew and capacitance pins),"
 puts $eco_report "setup at ss and hold at ff, with the tracks empty, the couplings counted twice (once on clock nets) and once"
@@ -301,6 +368,8 @@ for {set round 0} {$round <= $eco_rounds} {incr round} {
   repair_design
   set split [split_long_wires]
   puts $eco_report "round [expr {$round + 1}]: [llength $split] nets split midway"
+  set clock_split [split_clock_pins $moved]
+  puts $eco_report "round [expr {$round + 1}]: [llength $clock_split] clock pins buffered midway: $clock_split"
   repair_timing -setup -setup_margin $repair_setup_margin
   read_spef $x1_spef
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $repair_setup_margin
