@@ -156,14 +156,15 @@ had been added to the plan after the first.
        fill them, so the coupling on the block's M7 wires is undercounted.
      - serious
      - A second extraction with a minimum-width wire on every reserved
-       track, timed with the coupling counted once and twice. The top keeps
-       its nets quiet beside the block's M7 clock wires, whose list comes
-       with the views, and the flow repairs slews and setup with the
-       neighbour counted twice on M7. Setup and hold then pass with every
-       extraction, but 30 pins stay over the slew limit with the coupling
-       counted twice, and 3 with it counted once.
-     - ``make reserved-coupling`` (runs r05 and r07). Open, listed in the
-       sign-off pending list
+       track, timed with the coupling counted once and twice. A stage after
+       routing repairs slews, setup and hold on that extraction and routes
+       the changes. Slews, setup and hold then pass with the tracks empty
+       and with the coupling counted once and twice on signal nets. The top
+       keeps its nets quiet beside the block's M7 clock wires, whose list
+       comes with the views, since with the coupling on clock wires counted
+       twice as well setup and hold fail by 2.5 and 1.7 ps.
+     - ``make reserved-coupling``, which ``make signoff`` runs (runs r05,
+       r07 and r10)
    * - S3
      - A core reset can drop a table write that the APB side then reports as
        successful.
