@@ -105,3 +105,11 @@ uncertainty, in ps. Area is the standard-cell and macro area reported by the sta
      - 0
      - 0
      - 124,239
+   * - `r11 <r11_signoff_stopped.rst>`_
+     - whole sign-off on the layout of commit 59548d4, stopped in DRC
+     - passed
+     - passed
+     - passed
+     - 0
+     - not finished
+     - 124,239
