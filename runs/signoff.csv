@@ -1,11 +1,12 @@
 name,figure,value
 harare_lpm,bench_full_depth_latency_cycles,22
 harare_lpm,bench_lookups_per_kcycle,3393
-harare_lpm,cell_area_um2,21899.7
+harare_lpm,cell_area_um2,21778.4
 harare_lpm,core_area_um2,219041
 harare_lpm,die_area_um2,223128
-harare_lpm,hold_slack_ns,0.013161
+harare_lpm,hold_slack_ns,0.011698
 harare_lpm,period_ns,0.8695
-harare_lpm,power_mw,153.564
-harare_lpm,setup_slack_ns,0.008535
+harare_lpm,power_mw,152.811
+harare_lpm,setup_slack_ns,0.034799
 harare_lpm,synth_cells,93704
+harare_lpm,wire_length_um,966631
