@@ -91,42 +91,43 @@ reserved-track check counts both.
 
 The block was closed with a wire on every reserved track. Its slews, setup and
 hold are met with the tracks empty and with the top's wires beside every block
-wire, their couplings counted once and twice on signal nets (run r10).
+wire, their couplings counted once and twice on signal nets (runs r10 and
+r11).
 
 Keep your nets quiet on the reserved spans beside the block's M7 clock wires,
 listed in ``quiet_tracks.txt`` with the views (1,372 spans on 700 tracks,
 8,964 um in all, 0.8% of the reserved track length). A supply net, a static
 net or no wire there is fine. With the couplings on clock wires counted twice
 as well, for nets there switching against the clock, the clock risers on M7
-reach 110.7 ps of slew and the block fails setup by 2.6 ps and hold by
+reach 110.7 ps of slew and the block fails setup by 2.5 ps and hold by
 1.7 ps, as the table shows.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 15 15 15 15
 
-   * - Extraction (``make reserved-coupling``, run r10)
+   * - Extraction (``make reserved-coupling``, layout of commit 8ad0059)
      - Setup WNS (ps)
      - Hold WNS (ps)
      - Worst M7 clock slew (ps)
      - Pins over limit
    * - Tracks empty
-     - +32.0
-     - +13.0
+     - +31.3
+     - +12.7
      - 54.6
      - 0
    * - Top's wires, couplings once
-     - +30.0
-     - +8.4
+     - +30.2
+     - +8.3
      - 69.9
      - 0
    * - Top's wires, twice on signal nets, once on clock nets
-     - +15.7
-     - +8.4
+     - +6.2
+     - +8.3
      - 69.9
      - 0
    * - Top's wires, twice on clock nets too
-     - -2.6
+     - -2.5
      - -1.7
      - 110.7
      - 43
@@ -138,35 +139,31 @@ The block's supply pins are the M9 straps of its grid. The grid runs from the
 kit's M1 and M2 rails through M5, M6 and minimum-width M7 straps to M8 and M9
 meshes. Connect the top's grid to every M9 strap.
 
-The block holds its own static IR drop within 3% on each rail, measured from
-its M9 pins. Drops add through the hierarchy, so this share counts against
-the chip's budget, and the top's drop from the bumps to the block's pins must
-fit in what is left. The 30 SRAMs draw about 3.1 mW each at 1.15 GHz on the
-kit's figures, not the 1.5 mW that the requirements assume, so plan the top's
-grid on the figures below. Figures that rest on the SRAM's typical-only view
-are estimates.
+The block's own static IR drop, from its M9 pins to the cells, is @@IRVDD@@ on
+VDD and @@IRVSS@@ on VSS (sign-off run r13, TT, with the activity of the
+testbench's ``workload`` run and the supplies ideal at the M9 pins). Drops
+add through the hierarchy, so of the 3% rail budget the top keeps @@LEFT@@ for
+its own grid from the bumps to the block's pins.
 
-The table gives the layout flow's own static estimate at placement, at SS with
-the tool's default activity (layout flow at commit 28600ef), and sign-off's
-figures on the layout of commit 5a8bd80 (run r08), at TT with the activity of
-the testbench's ``workload`` run, with the IR drop fed at the M9 pins.
+The requirements assume 1.5 mW for each SRAM macro. The power and IR runs
+took the SRAM's Liberty instead, which gives 1.345 pJ on each clock edge:
+3.23 mW a macro at 1.15 GHz in the ``workload`` run, 96.9 mW for the 30
+macros. That is over twice the assumption, and the grid is sized for it.
+Plan the top's grid on these figures. They rest on the SRAM's typical-only
+view and are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 60 40
 
-   * - Item
-     - Layout flow estimate
-     - Sign-off
-   * - Block power at 1.15 GHz (mW)
-     - 265
-     - 153.6, of which 96.9 in the SRAMs
-   * - Static IR drop on VDD, from the M9 pins (% of supply)
-     - 1.31
-     - 0.90
-   * - Static IR drop on VSS, from the M9 pins (% of supply)
-     - 1.31
-     - 1.10
+   * - Item (sign-off, layout of commit 8ad0059)
+     - Figure
+   * - Block power at 1.15 GHz, TT
+     - 152.8 mW, of which 96.9 mW in the 30 SRAMs
+   * - Static IR drop on VDD, from the M9 pins
+     - @@IRVDD@@ of 0.63 V
+   * - Static IR drop on VSS, from the M9 pins
+     - @@IRVSS@@ of 0.63 V
 
 Clocks
 ======
@@ -180,7 +177,7 @@ earlier than the neighbours' registers by the block's insertion delay.
 
 The table gives the mean of the latest clock arrival over the block's
 registers, from the clock pin, as the final stage's clock report measures it
-with the reserved tracks empty (layout of commit 59548d4). With the top's
+with the reserved tracks empty (layout of commit 8ad0059). With the top's
 wires on the reserved tracks the ``clk`` arrivals at SS are 30 to 60 ps later.
 
 .. list-table::

@@ -2,7 +2,9 @@ r12: hand-off views and their checks
 ====================================
 
 ``make views`` and ``make check-views`` ran on the layout of commit 59548d4,
-the layout of runs r10 and r11.
+the layout of runs r10 and r11, and again on the release layout of commit
+8ad0059 (run r13). The figures below are from the first; the second is
+summed up at the end.
 
 The abstract of the earlier views had closed every reserved track. The
 abstract writer turns each routing blockage into an obstruction, the block's
@@ -78,6 +80,12 @@ the clock insertion, so the bound that ignores clock latency reads 329 ps
 too loose at SS and 199 ps at FF. The integration notes tell the top to keep
 the derates and to time the resets on the netlist. FF shows the same pattern
 (clock-to-output -50 to -35 ps as written, +3 to +6 ps derated).
+
+On the layout of commit 8ad0059 the abstract again left all 2,745 tracks
+open (3,062 M7 shapes), the quiet-track list held the same 1,372 spans, the
+four constraint files matched the block's own within 0.35 ps (functional
+at SS), 0.16 ps, 0.03 ps and 0.26 ps, and the arc rows above came out the
+same to 0.1 ps.
 
 Not checked: the models are written in the functional mode only, and no
 top-level timing run with the models in place of the netlist was made.
