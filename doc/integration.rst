@@ -139,10 +139,10 @@ The block's supply pins are the M9 straps of its grid. The grid runs from the
 kit's M1 and M2 rails through M5, M6 and minimum-width M7 straps to M8 and M9
 meshes. Connect the top's grid to every M9 strap.
 
-The block's own static IR drop, from its M9 pins to the cells, is @@IRVDD@@ on
-VDD and @@IRVSS@@ on VSS (sign-off run r13, TT, with the activity of the
+The block's own static IR drop, from its M9 pins to the cells, is 1.04% on
+VDD and 1.08% on VSS (sign-off run r13, TT, with the activity of the
 testbench's ``workload`` run and the supplies ideal at the M9 pins). Drops
-add through the hierarchy, so of the 3% rail budget the top keeps @@LEFT@@ for
+add through the hierarchy, so of the 3% rail budget the top keeps 1.96% on VDD and 1.92% on VSS for
 its own grid from the bumps to the block's pins.
 
 The requirements assume 1.5 mW for each SRAM macro. The power and IR runs
@@ -161,9 +161,9 @@ view and are estimates.
    * - Block power at 1.15 GHz, TT
      - 152.8 mW, of which 96.9 mW in the 30 SRAMs
    * - Static IR drop on VDD, from the M9 pins
-     - @@IRVDD@@ of 0.63 V
+     - 1.04% of 0.63 V
    * - Static IR drop on VSS, from the M9 pins
-     - @@IRVSS@@ of 0.63 V
+     - 1.08% of 0.63 V
 
 Clocks
 ======

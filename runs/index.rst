@@ -113,3 +113,19 @@ uncertainty, in ps. Area is the standard-cell and macro area reported by the sta
      - 0
      - not finished
      - 124,239
+   * - `r12 <r12_views.rst>`_
+     - hand-off views and their checks
+     - ports within 1.4 ps
+     - not timed
+     - ports within 1.4 ps
+     - not routed
+     - 0 tracks blocked
+     - not placed
+   * - `r13 <r13_release.rst>`_
+     - record and release sign-off on the layout of commit 8ad0059
+     - +34.8
+     - 0
+     - +11.7 (FF)
+     - 0
+     - @@DRC@@
+     - 124,240
