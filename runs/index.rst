@@ -122,10 +122,10 @@ uncertainty, in ps. Area is the standard-cell and macro area reported by the sta
      - 0 tracks blocked
      - not placed
    * - `r13 <r13_release.rst>`_
-     - record and release sign-off on the layout of commit 8ad0059
+     - release sign-off on the layout of commit 8ad0059: 28 passed, record failed
      - +34.8
      - 0
      - +11.7 (FF)
      - 0
-     - @@DRC@@
+     - 0 beyond stock rules
      - 124,240

@@ -41,7 +41,16 @@ on reserved tracks.
      - 0
    * - ``V7.M7.EN.1`` markers in the sampled windows
      - 13
-     - see the DRC run below
+     - 0
 
-DRC run: pending at the time of writing; its verdict is added below when it
-ends.
+A DRC run of its own on the first layout with this grid was stopped after 187
+of 456 windows to free the cores, with no ``V7.M7.EN.1`` marker. The whole
+release run r13 on the layout of commit 8ad0059, which has the same grid,
+ran DRC on all 456 windows it samples::
+
+    PASS  drc          3 of 3 items passed, 6456 s
+            note: the deck ran on 456 of the die's 2279 windows; --seed draws others
+            note: 185319 markers lie in 12 rules that stock blocks break too, and are not judged
+
+The deck samples windows, so the record rests on the construction above and
+on the stage's own count of short cuts, which covers every strap end.

@@ -78,5 +78,37 @@ whose capture clock gained a buffer in the repair stage.
 Release run
 -----------
 
-Pending at the time of writing; its verdict and last lines are added below
-when it ends.
+``signoff run signoff/harare_lpm.toml -D layout=build/snap7 -j 8 --release``
+ran whole on the same layout in 1 h 48 min. It passed 28 checks and failed
+the record check alone. Its last lines::
+
+    PASS  mutants      2 of 2 items passed, 3757 s
+    PASS  ir           2 of 2 items passed, 3848 s
+    PASS  exceptions   3 of 3 items passed, 4643 s
+    PASS  constrained  19 of 19 items passed, 4644 s
+    PASS  clocks       16 of 16 items passed, 4644 s
+    PASS  sdc          23 of 23 items passed, 4645 s
+    PASS  routing      6 of 6 items passed, 5516 s
+    PASS  drc          3 of 3 items passed, 6456 s
+            note: the deck ran on 456 of the die's 2279 windows; --seed draws others
+            note: 185319 markers lie in 12 rules that stock blocks break too, and are not judged
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       12 of 13 items passed, 0 s
+            fail listed: 4 figures are not in runs/signoff.csv (--record writes them): excepted_endpoints, exceptions, max_delays_ns, timed_endpoints
+    SIGNOFF FAIL harare_lpm (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Other figures of the run: IR drop 1.04% on VDD and 1.08% on VSS, coverage
+99.04% of lines and 98.10% of branches, mutants 30 of 30 and 19 of 20 (the
+survivor is mutant 102 in ``lpm_bank_queue``, which the README explains),
+LVS with 0 shorts and every port labelled. DRC found no ``V7.M7.EN.1``
+marker and no rule beyond those that stock blocks break.
+
+What is open and why: the record that the figure-giving run wrote holds
+twelve figures, and the release run measured four more in its constraint
+checks, which that run had left out. The twelve lie within their bounds.
+The record is therefore listed in the pending list, and the release stands
+as a candidate until a whole ``--record`` run and a whole run on this layout
+pass. Release runs cannot write the record, so the record cannot come from
+the release run itself. No layout change is needed.
