@@ -233,6 +233,8 @@ FORCE:
 # The function checks run beside the layout; every step runs, and the summary counts the failures.
 CI_DIR := $(BUILD)/ci
 SIGNOFF := signoff run signoff/harare_lpm.toml
+# Parallel checks in a whole sign-off run (about 1 h 50 min at 8 on 15 cores)
+SIGNOFF_JOBS ?= 8
 
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
@@ -254,7 +256,7 @@ ci:
 # Rebuild every stage from a clean checkout and run the whole sign-off
 signoff: layout views
 	$(MAKE) check-floorplan check-layout four-state scan-shift reserved-coupling
-	$(SIGNOFF) -j 4
+	$(SIGNOFF) -j $(SIGNOFF_JOBS)
 
 .PHONY: ci signoff
 
