@@ -4,9 +4,13 @@ harare_lpm,bench_lookups_per_kcycle,3393
 harare_lpm,cell_area_um2,21778.4
 harare_lpm,core_area_um2,219041
 harare_lpm,die_area_um2,223128
+harare_lpm,excepted_endpoints,400
+harare_lpm,exceptions,7
 harare_lpm,hold_slack_ns,0.011698
+harare_lpm,max_delays_ns,0.8695
 harare_lpm,period_ns,0.8695
 harare_lpm,power_mw,152.811
 harare_lpm,setup_slack_ns,0.034799
 harare_lpm,synth_cells,93704
+harare_lpm,timed_endpoints,91140
 harare_lpm,wire_length_um,966631
