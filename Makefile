@@ -235,6 +235,8 @@ CI_DIR := $(BUILD)/ci
 SIGNOFF := signoff run signoff/harare_lpm.toml
 # Parallel checks in a whole sign-off run (about 1 h 50 min at 8 on 15 cores)
 SIGNOFF_JOBS ?= 8
+# The release bars: nothing may stand open in the pending list
+SIGNOFF_FLAGS ?= --release
 
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
@@ -256,7 +258,7 @@ ci:
 # Rebuild every stage from a clean checkout and run the whole sign-off
 signoff: layout views
 	$(MAKE) check-floorplan check-layout four-state scan-shift reserved-coupling
-	$(SIGNOFF) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 .PHONY: ci signoff
 
