@@ -129,3 +129,19 @@ uncertainty, in ps. Area is the standard-cell and macro area reported by the sta
      - 0
      - 0 beyond stock rules
      - 124,240
+   * - `r14 <r14_record.rst>`_
+     - whole --record run on the layout of commit 8ad0059; record written, log lost with the machine
+     - +34.8
+     - 0
+     - +11.7 (FF)
+     - 0
+     - not seen
+     - 124,240
+   * - `r15 <r15_clean_signoff.rst>`_
+     - make signoff from a clean checkout of commit 9523414: SIGNOFF PASS, 29 checks
+     - +34.8
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 124,240
