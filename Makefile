@@ -233,7 +233,7 @@ FORCE:
 # The function checks run beside the layout; every step runs, and the summary counts the failures.
 CI_DIR := $(BUILD)/ci
 SIGNOFF := signoff run signoff/harare_lpm.toml
-# Parallel checks in a whole sign-off run (about 1 h 50 min at 8 on 15 cores)
+# Parallel checks in a whole sign-off run (50 min at 8 on 15 cores in run r15)
 SIGNOFF_JOBS ?= 8
 # The release bars: nothing may stand open in the pending list
 SIGNOFF_FLAGS ?= --release

@@ -140,7 +140,7 @@ kit's M1 and M2 rails through M5, M6 and minimum-width M7 straps to M8 and M9
 meshes. Connect the top's grid to every M9 strap.
 
 The block's own static IR drop, from its M9 pins to the cells, is 1.04% on
-VDD and 1.08% on VSS (sign-off run r13, TT, with the activity of the
+VDD and 1.08% on VSS (sign-off runs r13 and r15, TT, with the activity of the
 testbench's ``workload`` run and the supplies ideal at the M9 pins). Drops
 add through the hierarchy, so of the 3% rail budget the top keeps 1.96% on VDD and 1.92% on VSS for
 its own grid from the bumps to the block's pins.
