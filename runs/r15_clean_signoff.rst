@@ -118,5 +118,22 @@ Before and after
      - 1 h 48 min (sign-off only, earlier machine)
      - 62 min 22 s (whole rebuild and sign-off)
 
+Hand-off views
+--------------
+
+After the run, ``make check-views`` in the same clone timed the views that
+``make signoff`` had built against the block's own constraints and netlist,
+and exited 0 in 11 min. Its functional table at SS::
+
+    group             setup own   hand-off      diff     hold own   hand-off      diff
+    request inputs       31.335     31.680     0.345       56.755     56.963     0.208
+    result outputs      176.742    176.397    -0.345      137.767    137.558    -0.209
+    APB inputs         3239.143   3239.130    -0.013      237.977    237.989     0.012
+    clk to clk           31.335     31.680     0.345       37.085     37.085     0.000
+
+Every port group of both modes at SS and FF printed ``views_constraints:
+PASS``, and the timing models' arcs were compared with the netlist at SS and
+FF.
+
 Flow against sign-off is as in run r13: the flow reads setup +27.7 ps at SS
 and hold +12.7 ps at FF, sign-off +34.8 ps and +11.7 ps.

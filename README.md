@@ -45,7 +45,7 @@ Sign-off figures are from run r15, `make signoff` from a clean checkout.
 | Router violations | 0 | 0 | final stage, r15 |
 | DRC and LVS | no class of error beyond a stock block's; LVS clean | DRC: pass, no class beyond the stock blocks' in the 456 windows sampled (185,319 markers in 12 stock rules, not judged); LVS: pass | r15 `drc`, `lvs` |
 | Timing with the top's wires on the reserved M7 tracks | slews, setup and hold met | met: setup +30.2 ps (x1), +6.2 ps (x2 on signals); hold +8.3 ps; no pin over its limit | `make reserved-coupling`, r15 |
-| Hand-off constraints against the block's own | port slacks within a few ps | within 0.35 ps in both modes at SS and FF | `make check-views`, r12 |
+| Hand-off constraints against the block's own | port slacks within a few ps | within 0.35 ps in both modes at SS and FF | `make check-views`, r12, r15 |
 | Synthesized cells | about 80,000 | 93,704 at BANKS = 6 (92,410 at trial) | r15 `size`, r01 |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.0% of lines, 98.1% of branches; 30 of 30 and 19 of 20, one survivor | r15 `coverage`, `mutants` |
 
