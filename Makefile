@@ -19,6 +19,7 @@ PYTHON := python3
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
+include tools/eco.mk
 
 KLAYOUT := klayout
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -131,26 +132,31 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/picture.tcl
 VIEWS_DIR ?= $(BUILD)/views
 export VIEWS_DIR
 
+# Write the views of a layout: $(call write_views,LAYOUT FOLDER,VIEWS FOLDER,SCRIPT FOLDER)
+define write_views
+@mkdir -p $(2)/constraints
+@rm -f $(2)/constraints/*.sdc
+@for view in lef ss ff; do \
+  echo "views: $$view"; \
+  FLOW_DIR=$(1) VIEWS_DIR=$(2) VIEW=$$view $(PNR) $(PNR_FLAGS) -log $(2)/$$view.log $(3)/views.tcl > /dev/null || \
+    { tail -n 20 $(2)/$$view.log; exit 1; }; \
+done
+@for corner in ss ff; do for mode in func shift; do \
+  echo "views: $$mode constraints at $$corner"; \
+  FLOW_DIR=$(1) VIEWS_DIR=$(2) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(PNR) $(PNR_FLAGS) \
+    -log $(2)/sdc_$${mode}_$$corner.log $(3)/views_sdc.tcl > /dev/null || \
+    { tail -n 20 $(2)/sdc_$${mode}_$$corner.log; exit 1; }; \
+done; done
+cp $(1)/final.gds $(2)/harare_lpm.gds
+cp $(1)/final.v $(2)/harare_lpm.v
+cp $(1)/final.spef $(2)/harare_lpm.spef
+cp $(1)/reserved_m7_tracks.txt $(1)/scan_chains.txt $(2)/
+$(PYTHON) checks/reserved_tracks.py $(2)/harare_lpm.lef --lef $(TECH_LEF) --tracks $(1)/reserved_m7_tracks.txt
+@ls -l $(2)
+endef
+
 views: $(FLOW_DIR)/final.gds flow/views.tcl flow/views_sdc.tcl
-	@mkdir -p $(VIEWS_DIR)/constraints
-	@rm -f $(VIEWS_DIR)/constraints/*.sdc
-	@for view in lef ss ff; do \
-	  echo "views: $$view"; \
-	  VIEW=$$view $(PNR) $(PNR_FLAGS) -log $(VIEWS_DIR)/$$view.log flow/views.tcl > /dev/null || \
-	    { tail -n 20 $(VIEWS_DIR)/$$view.log; exit 1; }; \
-	done
-	@for corner in ss ff; do for mode in func shift; do \
-	  echo "views: $$mode constraints at $$corner"; \
-	  VIEW_MODE=$$mode VIEW_CORNER=$$corner $(PNR) $(PNR_FLAGS) -log $(VIEWS_DIR)/sdc_$${mode}_$$corner.log \
-	    flow/views_sdc.tcl > /dev/null || { tail -n 20 $(VIEWS_DIR)/sdc_$${mode}_$$corner.log; exit 1; }; \
-	done; done
-	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/harare_lpm.gds
-	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/harare_lpm.v
-	cp $(FLOW_DIR)/final.spef $(VIEWS_DIR)/harare_lpm.spef
-	cp $(FLOW_DIR)/reserved_m7_tracks.txt $(FLOW_DIR)/scan_chains.txt $(VIEWS_DIR)/
-	$(PYTHON) checks/reserved_tracks.py $(VIEWS_DIR)/harare_lpm.lef --lef $(TECH_LEF) \
-	  --tracks $(FLOW_DIR)/reserved_m7_tracks.txt
-	@ls -l $(VIEWS_DIR)
+	$(call write_views,$(FLOW_DIR),$(VIEWS_DIR),flow)
 
 # Hand-off constraints against the block's own, and the timing models against the netlist
 check-views:
@@ -230,7 +236,8 @@ clean-flow:
 FORCE:
 
 # Continuous integration
-# The function checks run beside the layout; every step runs, and the summary counts the failures.
+# The function checks run beside the layout; every step runs, and the summary counts the failures. The release
+# 1.1 ECO and its layout reports run on the release 1.0 layout.
 CI_DIR := $(BUILD)/ci
 SIGNOFF := signoff run signoff/harare_lpm.toml
 # Parallel checks in a whole sign-off run (50 min at 8 on 15 cores in run r15)
@@ -249,30 +256,44 @@ ci:
 	  "floorplan:$(MAKE) check-floorplan" \
 	  "layout-reports:$(MAKE) check-layout" \
 	  "route-gate:$(PYTHON) checks/route_gate.py $(FLOW_DIR)/reports/final.rpt signoff/pending" \
+	  "eco:$(MAKE) eco" \
+	  "eco-route-gate:$(PYTHON) checks/route_gate.py $(ECO_DIR)/reports/final.rpt signoff/pending" \
 	  "checks-fail-on-bad-input:$(MAKE) test-checks grade-check four-state-bad scan-shift-bad && ! $(PYTHON) checks/route_gate.py tests/cases/route_gate_bad.rpt signoff/pending" \
 	  "four-state:$(MAKE) four-state" \
 	  "scan-shift:$(MAKE) scan-shift" \
 	  "equivalence:$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/final.v" \
 	  "function:while [ ! -f $(CI_DIR)/function.rc ]; do sleep 20; done; tail -n 30 $(CI_DIR)/function.log; exit \$$(cat $(CI_DIR)/function.rc)"
 
-# Rebuild every stage from a clean checkout and run the whole sign-off
-signoff: layout views
+# Rebuild release 1.0 from a clean checkout, apply the release 1.1 ECO and run the whole sign-off of 1.1
+# The ECO's sign-off draws other mutants and DRC windows than release 1.0's did.
+SIGNOFF_ECO := signoff run signoff/harare_lpm_eco.toml
+SIGNOFF_ECO_SEED ?= 2
+
+signoff: layout eco eco-views eco-source
+	$(MAKE) check-floorplan check-layout four-state eco-scan-shift eco-reserved-coupling eco-check-views
+	$(SIGNOFF_ECO) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --seed $(SIGNOFF_ECO_SEED)
+
+# Rebuild release 1.0 alone and run its whole sign-off
+signoff-1.0: layout views
 	$(MAKE) check-floorplan check-layout four-state scan-shift reserved-coupling
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-.PHONY: ci signoff
+.PHONY: ci signoff signoff-1.0
 
 # Timing with the top level's wires on the reserved tracks
-# The recipe reads the final stage as it stands and never rebuilds it, and prints the figures before it fails.
+# The recipe reads the final stage of COUPLING_LAYOUT as it stands and never rebuilds it, and prints the figures
+# before it fails.
 COUPLING_DIR ?= $(BUILD)/coupling
 COUPLING_SCALE ?= 2
+COUPLING_LAYOUT ?= $(FLOW_DIR)
+COUPLING_SCRIPT ?= flow/reserved_coupling.tcl
 export COUPLING_DIR COUPLING_SCALE
 
 reserved-coupling:
 	@mkdir -p $(COUPLING_DIR)
 	@echo "reserved-coupling: started, couplings to the top's wires scaled by $(COUPLING_SCALE) for setup"
 	@start=$$(date +%s); \
-	$(PNR) $(PNR_FLAGS) -log $(COUPLING_DIR)/reserved_coupling.log flow/reserved_coupling.tcl > /dev/null; \
+	FLOW_DIR=$(COUPLING_LAYOUT) $(PNR) $(PNR_FLAGS) -log $(COUPLING_DIR)/reserved_coupling.log $(COUPLING_SCRIPT) > /dev/null; \
 	status=$$?; \
 	if [ -f $(COUPLING_DIR)/reserved_coupling.rpt ]; then cat $(COUPLING_DIR)/reserved_coupling.rpt; \
 	else tail -n 20 $(COUPLING_DIR)/reserved_coupling.log; fi; \
@@ -281,3 +302,84 @@ reserved-coupling:
 	exit $$status
 
 .PHONY: reserved-coupling
+
+# Release 1.1: the clock coupling ECO
+# The ECO reads the final database of release 1.0, which the stages above still build as they were, and writes its
+# own in ECO_DIR, where the flow's final stage then fills it and writes its netlist, parasitics and reports. Release
+# 1.0 scripts that release 1.1 changes are patched in a copy, from eco/*.patch.
+ECO_DIR ?= $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_FLOW := $(ECO_SRC)/flow
+ECO_VIEWS_DIR ?= $(ECO_DIR)/views
+export ECO_START := $(FLOW_DIR)/final.odb
+
+.PHONY: eco eco-source eco-check-layout eco-views eco-check-views eco-scan-shift eco-reserved-coupling
+
+eco: $(ECO_DIR)/final.gds $(ECO_DIR)/final.png eco-check-layout
+
+$(ECO_DIR)/coupling_eco.sum: eco/clock_coupling.tcl eco/crossing_couplings.py flow/reserved_wires.tcl \
+  flow/fold_couplings.py $(ECO_HOOKS) tools/eco.mk $(FLOW_COMMON) $(FLOW_DIR)/final.sum FORCE
+$(ECO_DIR)/final.sum: flow/final.tcl $(FLOW_COMMON) $(ECO_DIR)/coupling_eco.sum FORCE
+
+$(ECO_DIR)/%.sum:
+	@mkdir -p $(@D)
+	@{ echo "BANKS=$(BANKS) DIE_STEPS=$(DIE_STEPS) NETLIST=$(NETLIST) SDC=$(SDC) LIBERTY_DIR=$(LIBERTY_DIR)"; \
+	  sha1sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "eco: inputs of $* changed"; fi
+
+$(ECO_DIR)/coupling_eco.odb: $(ECO_DIR)/coupling_eco.sum | $(FLOW_DIR)/final.odb
+	cp $(FLOW_DIR)/reserved_m7_tracks.txt $(FLOW_DIR)/scan_chains.txt $(ECO_DIR)/
+	$(call pnr_run_in,$(ECO_DIR),clock_coupling,eco/clock_coupling.tcl)
+	@tail -n 8 $(ECO_DIR)/reports/clock_eco.rpt
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.sum | $(ECO_DIR)/coupling_eco.odb
+	$(call pnr_run_in,$(ECO_DIR),final,flow/final.tcl)
+	@cat $(ECO_DIR)/reports/final.rpt
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(ECO_DIR)/final.def -rd gds_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lef_files=$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
+	  -rd "cell_gds=$(CELL_GDS)"
+
+$(ECO_DIR)/final.png: $(ECO_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.6 \
+	  $(OPENROAD) flow/picture.tcl
+
+# Layout reports of the ECO's final design
+eco-check-layout: $(ECO_DIR)/final.odb
+	$(PYTHON) checks/clock_trunk.py $(ECO_DIR)/final.def
+	$(PYTHON) checks/reserved_tracks.py $(ECO_DIR)/final.def --lef $(TECH_LEF) \
+	  --tracks $(ECO_DIR)/reserved_m7_tracks.txt
+	$(PYTHON) checks/slvt_share.py $(ECO_DIR)/final.v
+	$(PYTHON) checks/clock_skew.py $(ECO_DIR)/reports/final_clock.tsv
+
+# Copy the flow's scripts, the testbench and design.json, and patch them for release 1.1
+# The patches name their files from the project's root.
+$(ECO_SRC)/patched: $(wildcard flow/* tb/* eco/*.patch) design.json eco/crossing_couplings.py
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r flow tb design.json $(ECO_SRC)/
+	cp eco/crossing_couplings.py $(ECO_FLOW)/
+	@for patch_file in eco/*.patch; do echo "eco: applying $$patch_file"; \
+	  patch -s -p1 -d $(ECO_SRC) < $$patch_file || exit 1; done
+	@touch $@
+
+eco-source: $(ECO_SRC)/patched
+
+# Hand-off views of release 1.1
+eco-views: $(ECO_DIR)/final.gds $(ECO_SRC)/patched
+	$(call write_views,$(ECO_DIR),$(ECO_VIEWS_DIR),$(ECO_FLOW))
+
+eco-check-views:
+	$(MAKE) check-views VIEWS_DIR=$(ECO_VIEWS_DIR)
+
+eco-scan-shift:
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_CHAINS=$(ECO_DIR)/scan_chains.txt SCAN_DIR=$(ECO_DIR)/scan
+
+# Timing with the top's wires on the reserved tracks, the clock case judged too
+# ECO_COUPLING_LAYOUT=$(FLOW_DIR) runs the same check on release 1.0, which fails it.
+ECO_COUPLING_LAYOUT ?= $(ECO_DIR)
+ECO_COUPLING_DIR ?= $(ECO_COUPLING_LAYOUT)/coupling_1.1
+
+eco-reserved-coupling: $(ECO_SRC)/patched
+	$(MAKE) reserved-coupling COUPLING_LAYOUT=$(ECO_COUPLING_LAYOUT) COUPLING_DIR=$(ECO_COUPLING_DIR) \
+	  COUPLING_SCRIPT=$(ECO_FLOW)/reserved_coupling.tcl

@@ -1,0 +1,22 @@
+--- a/design.json
++++ b/design.json
+@@ -29,8 +29,8 @@
+   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+   "bench": {
+     "top": "harare_lpm_tb",
+-    "files": ["tb/lpm_ref_model.sv", "tb/harare_lpm_tb.sv"],
+-    "inc": ["tb"],
++    "files": ["build/eco/src/tb/lpm_ref_model.sv", "build/eco/src/tb/harare_lpm_tb.sv"],
++    "inc": ["build/eco/src/tb"],
+     "data": [],
+     "timescale": "1ns/1ps",
+     "seconds": 9,
+@@ -49,7 +49,7 @@
+     ]
+   },
+   "spec": "doc/plan.rst",
+-  "model": "tb/lpm_ref_model.sv",
++  "model": "build/eco/src/tb/lpm_ref_model.sv",
+   "macros": ["fakeram7_2048x39"],
+   "platform": "asap7",
+   "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},

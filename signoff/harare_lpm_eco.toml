@@ -1,0 +1,91 @@
+include = "signoff/harare_lpm.limits.toml"
+design = "build/eco/src/design.json"
+
+[vars]
+layout = "build/eco"
+
+[files]
+synth = "build/synth/harare_lpm.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# Grade's derived Liberty set, made by make grade
+[[corner]]
+name = "SS"
+lib = ["build/grade/lib/asap7sc7p5t_*_SS_*.lib"]
+
+[[corner]]
+name = "TT"
+lib = ["build/grade/lib/asap7sc7p5t_*_TT_*.lib"]
+
+[[corner]]
+name = "FF"
+lib = ["build/grade/lib/asap7sc7p5t_*_FF_*.lib"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["models/fakeram7_2048x39.v"]
+lib = { SS = "build/grade/lib/fakeram7_2048x39_SS.lib", TT = "build/grade/lib/fakeram7_2048x39_TT.lib", FF = "build/grade/lib/fakeram7_2048x39_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset of the APB address is ignored, as the interface specifies"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.chain"]
+modes = ["func"]
+reason = "core reset input, synchronised in three stages on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.chain"]
+modes = ["func"]
+reason = "APB reset input, synchronised in two stages on pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request_toggle", "u_cdc.answer_toggle"]
+reason = "toggle handshake of table operations: three stages into clk, two into pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["table_reset"]
+reason = "core reset state, seen on the APB side so that core accesses fail at once during a core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.held_op", "u_cdc.held_level", "u_cdc.held_bank", "u_cdc.held_index", "u_cdc.held_data"]
+reason = "held request, loaded a pclk cycle before the request toggle flips and captured on clk once the synchronised toggle differs from the answer toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.answer_outcome", "u_cdc.answer_data", "u_cdc.answer_aborted"]
+reason = "held answer, loaded before the answer toggle flips and sampled on pclk once the synchronised answer toggle equals the request toggle"
+
+# Release 1.1: the clock coupling ECO on the final layout of release 1.0
+# New buffers, larger or smaller clock drivers and rerouted nets are the ECO's. Fill is taken out and put back
+# around the new cells, so fill cells alone may be removed or changed.
+[frozen]
+start = "build/flow/final.def"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*"]
+reason = "fill is taken out before the ECO and placed again around its new cells"
