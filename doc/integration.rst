@@ -89,48 +89,57 @@ routed block holds no shape on a reserved track, and neither does the LEF
 abstract, whose M7 obstructions follow the block's own shapes. The
 reserved-track check counts both.
 
-The block was closed with a wire on every reserved track. Its slews, setup and
-hold are met with the tracks empty and with the top's wires beside every block
-wire, their couplings counted once and twice on signal nets (runs r10 and
-r11).
-
-Keep your nets quiet on the reserved spans beside the block's M7 clock wires,
-listed in ``quiet_tracks.txt`` with the views (1,372 spans on 700 tracks,
-8,964 um in all, 0.8% of the reserved track length). A supply net, a static
-net or no wire there is fine. With the couplings on clock wires counted twice
-as well, for nets there switching against the clock, the clock risers on M7
-reach 110.7 ps of slew and the block fails setup by 2.5 ps and hold by
-1.7 ps, as the table shows.
+Route your own nets on the reserved tracks as you like, switching or not.
+Release 1.1 of the block is closed with a wire on every reserved track whose
+couplings to the block count twice on every block net, clock nets included,
+as for a neighbour switching against them (runs r16 and r17). Release 1.0 was
+not, and asked you to keep your nets quiet beside its M7 clock wires; that
+list is gone. ``make eco-reserved-coupling`` times the block in these cases,
+and fails unless the first five meet every limit. The last case bounds a
+coupling that the others count once: a block wire on M6 that crosses your
+wire, which the extraction gives as ground capacitance only (2,701 fF over
+124,977 nets, at most 1.74 fF on one). It counts those crossings twice on top
+of the clock case. The block's M8 carries only its supply.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 15 15 15 15
 
-   * - Extraction (``make reserved-coupling``, layout of commit 8ad0059)
+   * - Extraction (``make eco-reserved-coupling``, release 1.1)
      - Setup WNS (ps)
      - Hold WNS (ps)
      - Worst M7 clock slew (ps)
      - Pins over limit
    * - Tracks empty
-     - +31.3
-     - +12.7
+     - +16.8
+     - +13.0
      - 54.6
      - 0
-   * - Top's wires, couplings once
-     - +30.2
-     - +8.3
-     - 69.9
+   * - Your wires, couplings once
+     - +10.6
+     - +10.5
+     - 57.0
      - 0
-   * - Top's wires, twice on signal nets, once on clock nets
-     - +6.2
-     - +8.3
-     - 69.9
+   * - Your wires, twice on signal nets, once on clock nets
+     - +10.6
+     - +10.5
+     - 57.0
      - 0
-   * - Top's wires, twice on clock nets too
-     - -2.5
-     - -1.7
-     - 110.7
-     - 43
+   * - Your wires, couplings not counted (as for nets switching with the block's)
+     - +17.4
+     - +13.1
+     - 55.5
+     - 0
+   * - Your wires, twice on every net
+     - +2.1
+     - +5.8
+     - 68.5
+     - 0
+   * - As above, and M6 crossings twice
+     - +1.8
+     - +6.3
+     - 68.5
+     - 0
 
 Power
 =====
@@ -177,8 +186,9 @@ earlier than the neighbours' registers by the block's insertion delay.
 
 The table gives the mean of the latest clock arrival over the block's
 registers, from the clock pin, as the final stage's clock report measures it
-with the reserved tracks empty (layout of commit 8ad0059). With the top's
-wires on the reserved tracks the ``clk`` arrivals at SS are 30 to 60 ps later.
+with the reserved tracks empty (release 1.1, run r17). With your wires on the
+reserved tracks the ``clk`` arrivals at SS are 29 to 53 ps later, and 73 to
+131 ps later with their couplings counted twice.
 
 .. list-table::
    :header-rows: 1
@@ -188,14 +198,14 @@ wires on the reserved tracks the ``clk`` arrivals at SS are 30 to 60 ps later.
      - Insertion delay at SS (ps)
      - Insertion delay at FF (ps)
    * - ``clk``, mean latest arrival at the registers
-     - 402.7
-     - 256.0
+     - 439.5
+     - 276.4
    * - ``clk``, mean latest arrival at the SRAM clock pins
-     - 440.5
-     - 284.0
+     - 494.6
+     - 313.1
    * - ``pclk``, mean latest arrival at the registers
-     - 193.5
-     - 117.7
+     - 230.7
+     - 139.3
 
 The block's own constraints take one register whose arrival lies nearest the
 mean as the reference of every port budget. The hand-off constraints write
@@ -311,9 +321,10 @@ pin and ends at the flop nearest its ``scan_out`` pin.
 Hand-off views
 ==============
 
-``make views`` builds these views from the routed block into ``build/views``,
-and ``make check-views`` times the constraints and the models against the
-netlist.
+``make eco-views`` builds the views of release 1.1 from the routed block
+into ``build/eco/views``, and ``make eco-check-views`` times the constraints
+and the models against the netlist. ``make views`` and ``make check-views``
+do the same for release 1.0 in ``build/views``.
 
 .. list-table::
    :header-rows: 1
@@ -347,9 +358,10 @@ netlist.
      - Constraints for each mode and corner, plain SDC that needs only the
        Liberty: clocks, uncertainties, case analysis, port budgets as
        numbers, the reset and crossing bounds, and the OCV and aging derates
-   * - ``reserved_m7_tracks.txt``, ``quiet_tracks.txt``
-     - The reserved M7 tracks of the outline, and the spans beside the
-       block's clock wires that you keep quiet
+   * - ``reserved_m7_tracks.txt``
+     - The reserved M7 tracks of the outline. Release 1.0 also listed the
+       spans beside its clock wires that the top had to keep quiet (the views
+       of ``make views``); release 1.1 needs no such list.
    * - ``scan_chains.txt``
      - Order, length and polarity of the 16 scan chains
 

@@ -145,3 +145,11 @@ uncertainty, in ps. Area is the standard-cell and macro area reported by the sta
      - 0
      - 0 beyond stock rules
      - 124,240
+   * - `r16 <r16_clock_eco.rst>`_
+     - release 1.1 ECO on the release 1.0 database (three attempts), routed; reserved-coupling with clock couplings twice
+     - +16.8 (flow); +2.1 with clock couplings twice
+     - 0
+     - +13.0 (FF); +5.8 with clock couplings twice
+     - 0
+     - 0 router violations
+     - 124,338
