@@ -987,6 +987,33 @@ Interface, section Outputs when idle. All runs together take less than 40 s.
    * - ``random``
      - Random tables, traffic and APB reads
 
+Release 1.1 signs off with a wider testbench, patched into a copy of the one
+above (``eco/bench.patch``), since its sign-off draws other mutants. It adds
+one run and widens three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Purpose in release 1.1
+   * - ``bank_sweep``
+     - In every bank of every level, a leaf for each single-bit codeword
+       error position, next hops and their complements, both kinds of no
+       route, every cause of status 3, double errors in a leaf and a pointer,
+       and pointers on to the next level, all walked from one VRF, with the
+       counters and ``TABLE_ECC`` read back
+   * - ``hotbank``
+     - Also a lone walk through the hot bank after each hot window, which
+       must take the conflict-free latency of 22 cycles
+   * - ``table_error``
+     - Also every root pointer switched twice from valid to cleared under
+       traffic on its VRF, the cleared pointer naming another leaf
+   * - ``core_reset``
+     - Also a table read started as ``rst_n`` falls, which must end with
+       ``pslverr`` and no data, and a write that ended without ``pslverr``
+       across a reset, which must read back as written
+
 The project's own scripts measure what sign-off does not: utilization, pin
 sides, macro orientation, keep-outs, routing layers, the scan chain flush, the
 four-state reset check, the clock-trunk layer share, the reserved-track count,

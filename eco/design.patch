@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -29,8 +29,8 @@
+@@ -29,17 +29,18 @@
    "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
    "bench": {
      "top": "harare_lpm_tb",
@@ -10,8 +10,19 @@
 +    "inc": ["build/eco/src/tb"],
      "data": [],
      "timescale": "1ns/1ps",
-     "seconds": 9,
-@@ -49,7 +49,7 @@
+-    "seconds": 9,
++    "seconds": 11,
+     "plusargs": [
+       "+test=workload",
+       "+test=latency",
+       "+test=mixed",
+       "+test=hotbank",
+       "+test=ecc",
++      "+test=bank_sweep",
+       "+test=table_error",
+       "+test=freed_array",
+       "+test=core_reset",
+@@ -49,7 +50,7 @@
      ]
    },
    "spec": "doc/plan.rst",

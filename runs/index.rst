@@ -153,3 +153,11 @@ uncertainty, in ps. Area is the standard-cell and macro area reported by the sta
      - 0
      - 0 router violations
      - 124,338
+   * - `r17 <r17_eco_record.rst>`_
+     - whole --record sign-off of release 1.1 (--seed 2): 28 passed, mutants failed on the old testbench
+     - +19.5
+     - 0
+     - +12.8 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 124,338

@@ -14,3 +14,18 @@ harare_lpm,setup_slack_ns,0.034799
 harare_lpm,synth_cells,93704
 harare_lpm,timed_endpoints,91140
 harare_lpm,wire_length_um,966631
+harare_lpm_eco,bench_full_depth_latency_cycles,22
+harare_lpm_eco,bench_lookups_per_kcycle,3393
+harare_lpm_eco,cell_area_um2,21876.5
+harare_lpm_eco,core_area_um2,219041
+harare_lpm_eco,die_area_um2,223128
+harare_lpm_eco,excepted_endpoints,400
+harare_lpm_eco,exceptions,7
+harare_lpm_eco,hold_slack_ns,0.012763
+harare_lpm_eco,max_delays_ns,0.8695
+harare_lpm_eco,period_ns,0.8695
+harare_lpm_eco,power_mw,152.905
+harare_lpm_eco,setup_slack_ns,0.019478
+harare_lpm_eco,synth_cells,93704
+harare_lpm_eco,timed_endpoints,91140
+harare_lpm_eco,wire_length_um,967783

@@ -82,10 +82,16 @@ from = ["u_cdc.answer_outcome", "u_cdc.answer_data", "u_cdc.answer_aborted"]
 reason = "held answer, loaded before the answer toggle flips and sampled on pclk once the synchronised answer toggle equals the request toggle"
 
 # Release 1.1: the clock coupling ECO on the final layout of release 1.0
-# New buffers, larger or smaller clock drivers and rerouted nets are the ECO's. Fill is taken out and put back
-# around the new cells, so fill cells alone may be removed or changed.
+# New buffers, larger or smaller clock drivers and rerouted nets are the ECO's; every other cell stays where it stood.
 [frozen]
 start = "build/flow/final.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill is taken out before the ECO and placed again around its new cells"
+
+# The ECO's own placement target: no cell of release 1.0 moves or goes
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
