@@ -178,8 +178,8 @@ test-views-checks:
 
 .PHONY: views
 
-# Picture for the README, a reduced copy of the final layout's picture
-readme-picture: $(FLOW_DIR)/final.png
+# Picture for the README, a reduced copy of the release 1.1 layout's picture
+readme-picture: $(BUILD)/eco/final.png
 	convert $< -resize 640x -colors 256 doc/layout.png
 
 .PHONY: readme-picture

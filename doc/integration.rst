@@ -149,7 +149,7 @@ kit's M1 and M2 rails through M5, M6 and minimum-width M7 straps to M8 and M9
 meshes. Connect the top's grid to every M9 strap.
 
 The block's own static IR drop, from its M9 pins to the cells, is 1.04% on
-VDD and 1.08% on VSS (sign-off runs r13 and r15, TT, with the activity of the
+VDD and 1.08% on VSS (sign-off runs r15 for release 1.0 and r17 for 1.1, TT, with the activity of the
 testbench's ``workload`` run and the supplies ideal at the M9 pins). Drops
 add through the hierarchy, so of the 3% rail budget the top keeps 1.96% on VDD and 1.92% on VSS for
 its own grid from the bumps to the block's pins.
@@ -165,10 +165,10 @@ view and are estimates.
    :header-rows: 1
    :widths: 60 40
 
-   * - Item (sign-off, layout of commit 8ad0059)
+   * - Item (sign-off of release 1.1, run r17)
      - Figure
    * - Block power at 1.15 GHz, TT
-     - 152.8 mW, of which 96.9 mW in the 30 SRAMs
+     - 152.9 mW, of which 96.9 mW in the 30 SRAMs
    * - Static IR drop on VDD, from the M9 pins
      - 1.04% of 0.63 V
    * - Static IR drop on VSS, from the M9 pins
@@ -368,9 +368,10 @@ do the same for release 1.0 in ``build/views``.
 Use the models with the constraints of their own corner, and keep the
 derates. The models' setup and hold arcs carry the derates already, but their
 clock-to-output arcs and clock insertion do not, and without the derates they
-are up to 101 ps optimistic for setup. The models also read the reset bounds
-too loosely by the clock insertion delay, so time ``rst_n`` and ``presetn``
-on the netlist. The models are written in the functional mode only. SRAM arcs
+are up to 106 ps optimistic for setup (2.5 to 6.7 ps safe with them, release
+1.1). The models also read the reset bounds too loosely by the clock
+insertion delay (355 ps for ``rst_n``), so time ``rst_n`` and ``presetn`` on
+the netlist. The models are written in the functional mode only. SRAM arcs
 come from a typical-only view, so they are estimates and carry the SRAM
 derate.
 
