@@ -161,3 +161,11 @@ uncertainty, in ps. Area is the standard-cell and macro area reported by the sta
      - 0
      - 0 beyond stock rules
      - 124,338
+   * - `r18 <r18_release_1_1.rst>`_
+     - make signoff from a clean checkout of 90bc1b7: release 1.1 SIGNOFF PASS, 29 checks (--release, --seed 2)
+     - +19.5
+     - 0
+     - +12.8 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 124,338

@@ -12,58 +12,60 @@ synthesis.
 
 ![Routed layout, 527.04 x 423.36 um](doc/layout.png)
 
-**Status: signed off.** `make signoff`, run from a clean checkout of commit
-`9523414` with `build/` empty, rebuilt every stage and gave `SIGNOFF PASS`
-with the release bars: 29 checks passed, DRC and LVS among them, and nothing
-stands open in the pending list (run r15). The project's own scripts passed
-in the same run. The layout is the one of commit `8ad0059`, rebuilt with the
-same figures.
+**Status: release 1.1 signed off.** Release 1.1 is an ECO on the signed-off
+release 1.0 layout that lets the top switch its nets on every reserved M7
+track, beside the block's clock wires too, where release 1.0 asked the top to
+keep them quiet there. `make signoff` rebuilds release 1.0 from a clean
+checkout, applies the ECO and signs release 1.1 off (run r18);
+`make signoff-1.0` signs release 1.0 off alone (last signed off by run r15,
+`SIGNOFF PASS`, under the same recipe's earlier name `make signoff`).
 
 ## Targets and results
 
-Layout figures come from the layout that `make layout` rebuilds at commit
-`9523414` (RTL frozen at `51b1467`; the same layout as commit `8ad0059`).
-"Flow" figures are the layout flow's own timing on extracted wires.
-Sign-off figures are from run r15, `make signoff` from a clean checkout.
+Release 1.1 figures come from the ECO's layout (`make eco`, run r16) and its
+sign-off (run r18, `make signoff` from a clean checkout of commit
+`90bc1b7`). Release 1.0 figures are from run r15 (commit `9523414`, RTL
+frozen at `51b1467`). "Flow" figures are the layout flow's own timing on
+extracted wires.
 
-| Target | Limit | Measured | Run |
-| --- | --- | --- | --- |
-| Setup at SS, 869.5 ps, every mode | slack >= 0 | +34.8 ps (sign-off, functional); +27.7 ps (flow) | r15 |
-| Hold at FF, every mode | slack >= 0 | +11.7 ps (sign-off); +12.7 ps (flow) | r15 |
-| Slew, capacitance, fanout | within limits | pass (worst clock pin now buffered, r11) | r15 `electrical` |
-| Full-depth latency without conflicts | <= 25 cycles | 22 cycles | r15 `goals` |
-| Sustained lookups, even placement | >= 3200 per 1000 cycles at BANKS = 6 | 3393 | r15 `goals` |
-| Die area on the frozen outline | <= 223,128 um2 | 223,128 um2 (527.04 x 423.36 um) | r15 `goals` |
-| Static IR drop per rail | <= 3% | 1.04% VDD, 1.08% VSS | r15 `ir` |
-| Block power at TT, workload activity | none | 152.8 mW | r15 `power` |
-| Clock-trunk wire on M6 and M7 | >= 90% | 98.2% (clk), 99.2% (pclk) | `make check-layout`, r15 |
-| Block shapes on reserved M7 tracks | 0 | 0 in the routed DEF, 0 in the LEF abstract | `make check-layout` r15, `make views` r12 |
-| SLVT cells | <= 25% | 0% | `make check-layout`, r15 |
-| Port registers from the mean clock arrival | <= 30 ps | 10.5 ps at SS, 7.5 ps at FF | `make check-layout`, r15 |
-| Utilization at RTL freeze, shape | 56%, about 5:4 | 56.2%, 527.04 x 423.36 um (1.245) | `make check-floorplan`, r15 |
-| Pin sides and layers, macro orientation, routing layers | as planned | pass | `make check-floorplan`, r15 |
-| Router violations | 0 | 0 | final stage, r15 |
-| DRC and LVS | no class of error beyond a stock block's; LVS clean | DRC: pass, no class beyond the stock blocks' in the 456 windows sampled (185,319 markers in 12 stock rules, not judged); LVS: pass | r15 `drc`, `lvs` |
-| Timing with the top's wires on the reserved M7 tracks | slews, setup and hold met | met: setup +30.2 ps (x1), +6.2 ps (x2 on signals); hold +8.3 ps; no pin over its limit | `make reserved-coupling`, r15 |
-| Hand-off constraints against the block's own | port slacks within a few ps | within 0.35 ps in both modes at SS and FF | `make check-views`, r12, r15 |
-| Synthesized cells | about 80,000 | 93,704 at BANKS = 6 (92,410 at trial) | r15 `size`, r01 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.0% of lines, 98.1% of branches; 30 of 30 and 19 of 20, one survivor | r15 `coverage`, `mutants` |
+| Target | Limit | Release 1.1 | Release 1.0 | Runs (1.1; 1.0) |
+| --- | --- | --- | --- | --- |
+| Setup at SS, 869.5 ps, every mode | slack >= 0 | +19.5 ps (sign-off); +11.9 ps (flow) | +34.8 ps (sign-off); +27.7 ps (flow) | r18; r15 |
+| Hold at FF, every mode | slack >= 0 | +12.8 ps (sign-off); +13.0 ps (flow) | +11.7 ps (sign-off); +12.7 ps (flow) | r18; r15 |
+| Slew, capacitance, fanout | within limits | pass | pass | r18; r15 `electrical` |
+| Timing with the top's wires on every reserved M7 track, couplings twice on every net | slews, setup and hold met | met: setup +2.1 ps, hold +5.8 ps, no pin over its limit | missed: setup -2.5 ps, hold -1.7 ps, 43 pins over (the top kept 1,372 spans quiet) | `make eco-reserved-coupling` r16, r18 |
+| The same with M6 crossings of the top's wires twice too (bound) | reported | met: setup +1.8 ps, hold +6.3 ps, no pin over | not met (as above) | r16 |
+| Other reserved-track cases (empty, once, twice on signals, not counted) | slews, setup and hold met | met, setup +10.6 ps at worst, hold +10.5 ps | met, setup +6.2 ps, hold +8.3 ps | `make eco-reserved-coupling` r16; r15 |
+| Cells of release 1.0 moved or removed by the ECO | 0 | 0 moved, 0 removed (35 resized, 1,285 added) | - | r18 `frozen`, `goals` |
+| Full-depth latency without conflicts | <= 25 cycles | 22 cycles | 22 cycles | r18; r15 `goals` |
+| Sustained lookups, even placement | >= 3200 per 1000 cycles at BANKS = 6 | 3393 | 3393 | r18; r15 `goals` |
+| Die area on the frozen outline | <= 223,128 um2 | 223,128 um2 (527.04 x 423.36 um) | the same | r18; r15 `goals` |
+| Static IR drop per rail | <= 3% | 1.04% VDD, 1.08% VSS | 1.04% VDD, 1.08% VSS | r18; r15 `ir` |
+| Block power at TT, workload activity | none | 152.9 mW | 152.8 mW | r18; r15 `power` |
+| Clock-trunk wire on M6 and M7 | >= 90% | 96.9% | 98.2% | `make eco-check-layout`, r18; r15 |
+| Block shapes on reserved M7 tracks | 0 | 0 in the routed DEF and in the LEF abstract | 0 and 0 | `make eco-check-layout`, `make eco-views` r18; r15 |
+| SLVT cells | <= 25% | 0% | 0% | `make eco-check-layout`; r15 |
+| Port registers from the mean clock arrival | <= 30 ps | 8.4 ps | 10.5 ps | `make eco-check-layout`; r15 |
+| Utilization at RTL freeze, shape | 56%, about 5:4 | unchanged (placement frozen) | 56.2%, 527.04 x 423.36 um (1.245) | `make check-floorplan` r18; r15 |
+| Router violations | 0 | 0 | 0 | final stage |
+| DRC and LVS | no class of error beyond a stock block's; LVS clean | DRC: pass in the 456 windows of another draw (180,312 markers in 12 stock rules, not judged); LVS: pass | DRC: pass in 456 windows; LVS: pass | r18; r15 `drc`, `lvs` |
+| Hand-off constraints against the block's own | port slacks within a few ps | within 0.6 ps in both modes at SS and FF | within 0.35 ps | `make eco-check-views` r16; r15 |
+| Synthesized cells | about 80,000 | 93,704 at BANKS = 6 (synthesis unchanged) | 93,704 | r18; r15 `size` |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.0% of lines, 98.1% of branches; 30 of 30 and 19 of 20 (another draw of mutants, `--seed 2`) | 99.0% of lines, 98.1% of branches; 30 of 30 and 19 of 20 | r18; r15 |
 
 ## Closed and open
 
-Closed: every target in the table, in `make signoff` from a clean checkout
-(run r15): the whole sign-off with the release bars and the project's own
-scripts on the same rebuilt layout. The run passed 29 checks: function
-(testbench, coverage, mutants, gate-level runs of every testbench run on the
-synthesized and routed netlists, equivalence, the rtl check), structure and
-crossings, placement, the power grid and IR drop, DRC and LVS, routing,
-setup and hold in both modes at SS, TT and FF with the aging derates, slews,
-clocks, constraints and exceptions, power, goals and the record. The
-floorplan, clock-trunk, reserved-track, SLVT and port-skew targets, scan
-shift through all 16 chains, the four-state reset check and the timing with
-the top's wires on the reserved tracks pass in the project's own scripts in
-the same run; the hand-off views and their checks passed on this layout in
-run r12.
+Closed in release 1.1: the top may switch its nets on every reserved M7
+track. Release 1.0 failed the case with the couplings counted twice on its
+clock nets (setup -2.5 ps, hold -1.7 ps, 43 pins over their slew limits), so
+the top had to keep 1,372 spans beside the block's M7 clock wires quiet. The
+ECO of run r16 meets that case and every other one, and the check that judges
+it (`make eco-reserved-coupling`) fails on the release 1.0 layout. The block
+wires on M6 that cross the top's wires, which every case counts once as
+ground, were counted twice in one more case, which is met too (+1.8 ps). The
+integration notes no longer list quiet spans. The release 1.1 testbench,
+widened against the second draw of mutants, catches 30 of 30 and 19 of 20 of
+it.
 
 Open: nothing in `signoff/pending`, which is empty.
 
@@ -97,98 +99,144 @@ Weaknesses found and not closed:
   cycle.
 - Sign-off's rtl check rests 1,054 of its 67,386 compare points on random
   cycles rather than a proof, and the equivalence holds `scan_en` at 0.
-- The top must keep its nets quiet on the reserved M7 spans beside the
-  block's clock wires (1,372 spans, 0.8% of the reserved track length). With
-  the couplings on those clock wires counted twice, setup fails by 2.5 ps,
-  hold by 1.7 ps, and 43 pins exceed their slew limit (run r10).
-- DRC runs on a sample of 456 of the die's 2,279 windows; the others were
-  not checked. The SRAMs are black boxes in DRC and LVS, the kit has no LVS
-  deck (metal and vias are traced to the cells' pins), the SRAMs' timing
-  views are typical only, and one set of RC rules serves SS and FF (notes of
-  run r15).
+- DRC runs on a sample of the die's 2,279 windows: 456 in run r15 and
+  456 of another draw (`--seed 2`, 252 of them the same) in runs r17 and
+  r18, 660 windows between them;
+  the others were never checked. The SRAMs are black boxes in DRC and LVS,
+  the kit has no LVS deck (metal and vias are traced to the cells' pins), the
+  SRAMs' timing views are typical only, and one set of RC rules serves SS and
+  FF (notes of runs r15 and r17).
 - The timing models' clock-to-output arcs and clock insertion carry no
   derates; the hand-off constraints apply them, and the top must time the
   resets on the netlist (run r12).
-- The repair stage folds only same-layer couplings to the top's wires. Where
-  a block wire on M6 or M8 crosses one, the extraction counts the crossing
-  once as ground in every case.
+- Release 1.1 keeps 2.1 ps of setup with the couplings to the top's wires
+  counted twice on every net, and 1.8 ps with the M6 crossings counted twice
+  too. The SRAM read paths of level 4, bank 0 and the output path to
+  `scan_out[10]` set both, and the output path's budget moves by several ps
+  with the register that the constraints take as reference (run r16).
+- Setup with the tracks empty fell from +34.8 ps in release 1.0 to
+  +19.5 ps in sign-off, since the ECO added two buffers to each root chain
+  and hold buffers to port paths (run r16).
+- Release 1.1's sign-off drew other mutants (`--seed 2`) than release 1.0's.
+  That draw left five survivors in the whole design and three in control
+  logic on the release 1.0 testbench (run r17), so release 1.1 signs off with
+  a widened testbench in a patched copy. One survivor is left, a bank queue's
+  head held valid while the queue is empty, which only adds SRAM reads of
+  index 0 that no lane or operation follows. The release 1.0 testbench, which
+  still signs release 1.0 off, lacks what the draw showed: it never asks for
+  `pslverr` on an access that a core reset cuts off, times no walk after a
+  bank conflict, corrects one single-bit ECC position a bank, and sees high
+  next-hop bits and no-route leaves in some banks only by chance.
 
 ## Sign-off
 
 Sign-off is the installed `signoff` command, configured in
-`signoff/harare_lpm.toml` with the locked limits in
-`signoff/harare_lpm.limits.toml`. Only `SIGNOFF PASS` signs the design off.
-What is not met stands in `signoff/pending` with its figure and cause.
-The block is flat, so there is no hierarchy for flat timing to join.
+`signoff/harare_lpm_eco.toml` for release 1.1 and `signoff/harare_lpm.toml`
+for release 1.0, both with the locked limits in
+`signoff/harare_lpm.limits.toml`. The release 1.1 configuration adds a
+`[frozen]` table whose start is the release 1.0 final layout (logic, ports,
+pins, pin order, outline and placement kept) and goals of no cell moved or
+removed. It reads the testbench and `design.json` from patched copies (see
+Release 1.1). Only `SIGNOFF PASS` signs the design off. What is not met
+stands in `signoff/pending` with its figure and cause. The block is flat, so
+there is no hierarchy for flat timing to join.
 
 The project's own checks cover what sign-off does not measure: the floorplan
 and scan targets (`make check-floorplan`), the clock-trunk share, the
 reserved-track count, the SLVT share and the port-register skew
-(`make check-layout`), the scan shift through every chain and the four-state
-reset check (`make scan-shift`, `make four-state`), the timing with the
-top's wires on the reserved tracks (`make reserved-coupling`), and the
-hand-off constraints and timing models (`make check-views`). Each is seen to
-fail on a bad input in `make test-checks`, `make test-views-checks` and the
-CI step that runs them.
+(`make check-layout`, `make eco-check-layout`), the scan shift through every
+chain and the four-state reset check (`make scan-shift`,
+`make eco-scan-shift`, `make four-state`), the timing with the top's wires on
+the reserved tracks (`make reserved-coupling` for release 1.0,
+`make eco-reserved-coupling` for 1.1, which also judges the case with the
+clock couplings counted twice), and the hand-off constraints and timing
+models (`make check-views`, `make eco-check-views`). Each is seen to fail on
+a bad input in `make test-checks`, `make test-views-checks` and the CI step
+that runs them; `make eco-reserved-coupling ECO_COUPLING_LAYOUT=build/flow`
+fails on the release 1.0 layout (run r16).
+
+## Release 1.1
+
+Release 1.1 is the clock coupling ECO, `eco/clock_coupling.tcl`, run by
+`make eco` on the final database of release 1.0, which `make layout` still
+rebuilds unchanged. It writes its own database in `build/eco`, where the
+flow's final stage fills it and writes the netlist, parasitics and reports.
+The ECO resizes clock drivers where they fit, adds buffers and reroutes nets,
+and moves no cell of release 1.0 (run r16). Release 1.0 scripts and tests
+that release 1.1 changes are patched in a copy from `eco/*.patch`
+(`make eco-source`): the reserved-track check, which judges the clock case
+and reports the crossing bound, the views script, which writes no quiet-span
+list, the testbench, widened with a bank sweep run and three wider runs, and
+`design.json`, which points the testbench at the copies.
+
+`make signoff` from a clean checkout of commit `90bc1b7` rebuilt release
+1.0, applied the ECO, built the release 1.1 views, ran the project's scripts
+and the whole sign-off of release 1.1 with the release bars and
+`--seed 2` (run r18, 2 h 48 min). The release 1.0 final DEF it rebuilt
+was byte for byte the one of run r15, and every reserved-track case came out
+as in run r16. The clone had no locked copy of the limits beside it, so the
+lock check stood not applicable there; run alone in the working checkout
+(`--only lock`), it passed. Its last lines:
+
+```
+PASS  frozen       6 of 6 items passed, 1066 s
+PASS  slack        36 of 36 items passed, 1556 s
+PASS  ir           2 of 2 items passed, 3556 s
+PASS  mutants      2 of 2 items passed, 3686 s
+PASS  drc          3 of 3 items passed, 6521 s
+PASS  goals        5 of 5 items passed, 0 s
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS harare_lpm_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+```
+
+The hand-off views of release 1.1 are built by `make eco-views` into
+`build/eco/views` (GDS, LEF abstract, timing models at SS and FF, routed
+netlist, both extractions, constraints for each mode and corner, reserved
+tracks, scan chains), and `make eco-check-views` times them against the
+netlist. The integration notes (`doc/integration.rst`) describe release 1.1.
 
 ## Release 1.0
 
 Release 1.0 is the layout and flow of commit `9523414` (the layout of commit
-`8ad0059`, rebuilt unchanged), with the documents and run records that
-follow it on `main`. `make signoff` from a clean checkout of that commit,
-run r15, ended with:
-
-```
-PASS  drc          3 of 3 items passed, 2970 s
-        note: black boxes with no layout, taken as their LEF pins: fakeram7_2048x39
-        note: the deck ran on 456 of the die's 2279 windows; --seed draws others
-        note: 185319 markers lie in 12 rules that stock blocks break too, and are not judged
-N/A   levels       no macro is a hardened block with a gds and no netlist
-PASS  goals        3 of 3 items passed, 0 s
-N/A   faults       no [[fault]] is listed for this run
-PASS  record       17 of 17 items passed, 0 s
-SIGNOFF PASS harare_lpm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-```
-
-The hand-off views are built by `make views` into `build/views` (GDS, LEF
-abstract, timing models at SS and FF, routed netlist, both extractions,
-constraints for each mode and corner, reserved and quiet tracks, scan
-chains), and `make check-views` times them against the netlist. From a clean
-checkout, `make signoff` rebuilds every stage, the repair with the top's
-wires included, then the views, the project's scripts and the whole
-sign-off (run r15, 62 min on 15 cores); a CI rehearsal in a second clean
-clone built a final DEF byte for byte equal to the one signed off. Rebuilt
-GDS files differ only in their date records. Open items are listed under Closed and open,
-and the integration notes (`doc/integration.rst`) say what the top must
-keep: the track phase, the quiet spans beside the block's clock wires, the
-reset widths, and the derates with the timing models.
+`8ad0059`, rebuilt unchanged). `make signoff-1.0` rebuilds it and runs its
+whole sign-off alone; from a clean checkout it gave `SIGNOFF PASS` with 29
+checks (run r15, 62 min), and a CI rehearsal built a final DEF byte for byte
+equal to the one signed off. `make views` builds its views in `build/views`,
+with the list of quiet spans that it asked of the top.
 
 ## Building and testing
 
 You need the machine's installed tools: the sign-off command `signoff`, the
 synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), OpenROAD, OpenSTA and KLayout, the
-ASAP7 platform in `$FLOW_HOME`, and Verilator, which sign-off uses for the
-testbench.
+ASAP7 platform in `$FLOW_HOME`, Verilator, which sign-off uses for the
+testbench, and `patch`, with which `make signoff` patches the release 1.1
+copies.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: function checks (lock, design, testbench, coverage, mutants) beside the layout through GDS, the early constraint check on the placed design, the floorplan and layout reports, the four-state and scan shift simulations, each own check failing on its bad input, and the equivalence of the routed netlist with the RTL |
+| `make ci` | the test command: function checks (lock, design, testbench, coverage, mutants) beside the layout through GDS, the release 1.1 ECO and its layout reports, the early constraint check on the placed design, the floorplan and layout reports, the four-state and scan shift simulations, each own check failing on its bad input, and the equivalence of the routed netlist with the RTL |
 | `make grade` | derives the grade's Liberty set from the installed kit into `build/grade/lib` |
 | `make synth` | synthesizes at BANKS = 6 into `build/synth/harare_lpm.v` |
 | `make flow` | floorplan, power grid, taps, scan swap, placement, scan stitching, repair |
 | `make layout` | the flow, then clock trees, routing, the repair with the top's wires on the reserved tracks, final reports, GDS and picture |
 | `make views` | the hand-off views in `build/views`: GDS, LEF abstract, timing models at SS and FF, routed netlist, parasitics, constraints for each mode and corner, reserved and quiet tracks, scan chains |
 | `make check-views` | times the hand-off constraints against the block's own, and the timing models' arcs against the netlist (about 30 minutes) |
-| `make reserved-coupling` | times the final layout with a wire on every reserved M7 track |
-| `make signoff` | rebuilds every stage and the views, runs the project's scripts and the whole sign-off with the release bars (nothing may stand open) |
+| `make reserved-coupling` | times the release 1.0 layout with a wire on every reserved M7 track |
+| `make eco` | the release 1.1 ECO on the release 1.0 layout, then the final stage, GDS, picture and layout reports in `build/eco` |
+| `make eco-views`, `make eco-check-views` | the release 1.1 views in `build/eco/views`, and their checks |
+| `make eco-reserved-coupling` | times the release 1.1 layout with a wire on every reserved M7 track, the clock case judged and the crossing bound reported |
+| `make signoff` | rebuilds release 1.0, applies the ECO, builds the 1.1 views, runs the project's scripts and the whole sign-off of release 1.1 with the release bars |
+| `make signoff-1.0` | rebuilds release 1.0 and its views, runs its scripts and its whole sign-off alone |
 
 Make `build/` a link to a folder with room (about 10 GB) before you start.
-A stage reruns only when the content of its inputs changes. On the 15-core
-machine of run r15, a layout took about 8 minutes on four threads in a CI
-rehearsal, and `make signoff` from an empty `build/` took 62 minutes, 50 of
-them in the sign-off at eight parallel checks; an earlier machine took about
-twice as long.
+A stage reruns only when the content of its inputs changes. On 15-core
+machines (runs r15 to r18), release 1.0 took about 20 minutes from an empty
+`build/` to its final layout, the ECO about 10 more, and `make signoff`
+2 h 48 min in all, 1 h 49 min of it the sign-off itself (run r18, whose
+first 42 minutes shared the machine with a CI run); `make signoff-1.0` took
+62 minutes in run r15. Run one whole sign-off at a time: two beside other
+work ran the machine's 47 GB out.
 
 ## Documents
 
