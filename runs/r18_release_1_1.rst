@@ -76,7 +76,7 @@ The release 1.0 final DEF that the clone rebuilt has the SHA-1
 DRC windows: this run drew with ``--seed 2``, as run r17 did, and its deck
 ran on 456 windows at 456 distinct places of the die's grid of 53 x 43
 (``runs/r18_drc_windows.txt``, written by ``checks/drc_windows.py`` from the
-run's window files, each placed by the median of its shapes). Run r17 counted
+run's window files, each placed by the median of its shapes; given a folder with no window file, the script exits 1). Run r17 counted
 660 windows covered by the two releases' draws together (252 shared). The
 lists behind that count stood in build folders of a machine that has since
 been replaced, so r18's list was not compared with r17's; the 660 rests on
