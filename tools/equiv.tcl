@@ -10,6 +10,7 @@ array set setting {
     scan 0
     wall 3600
     threads 4
+    rtl rtl
 }
 foreach word $argv {
     if {![regexp {^(\w+)=(.*)$} $word -> name value] || ![info exists setting($name)]} {
@@ -27,7 +28,7 @@ set work [file normalize $setting(work)]
 set inputs [file join $work in]
 file delete -force $inputs
 file mkdir $inputs
-puts "equiv: [file normalize $setting(netlist)] against the RTL (BANKS=$setting(banks)) in $work"
+puts "equiv: [file normalize $setting(netlist)] against the RTL in $setting(rtl) (BANKS=$setting(banks)) in $work"
 
 # Copy the netlist, and take the scan outputs off a netlist with scan chains
 set channel [open $setting(netlist)]
@@ -85,11 +86,11 @@ foreach {match master} [regexp -all -inline -line {^\s*([A-Za-z_]\w*)\s+\\?\S+\s
 unset netlist
 
 # Write the reference from the RTL
-set reference [list gatesyn ref --top harare_lpm -I rtl -G BANKS=$setting(banks) \
+set reference [list gatesyn ref --top harare_lpm -I $setting(rtl) -G BANKS=$setting(banks) \
     -o [file join $inputs ref.v] --findings [file join $inputs ref.found]]
 foreach library $libraries { lappend reference --lib $library }
 if {$setting(scan)} { lappend reference --remove-port scan_out }
-lappend reference {*}[lsort [glob rtl/*.v]]
+lappend reference {*}[lsort [glob $setting(rtl)/*.v]]
 puts "equiv: writing the reference"
 if {[catch {exec {*}$reference 2>@stderr} message]} {
     puts stderr "equiv: the reference could not be written: $message"

@@ -7,7 +7,7 @@ GRADE_DIR := build/grade/lib
 SYNTH_DIR := build/synth
 KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: grade grade-check synth synth-settings equiv
+.PHONY: grade grade-check synth synth-1.2 synth-settings equiv
 
 # Derive each corner's libraries, then hold the whole set to the grade
 grade: build/grade/grade.ok
@@ -36,21 +36,43 @@ $(SYNTH_DIR)/settings.txt: synth-settings
 	@echo "BANKS=$(BANKS) flavours=$(SYNTH_FLAVOURS)" | cmp -s - $@ \
 	    || echo "BANKS=$(BANKS) flavours=$(SYNTH_FLAVOURS)" > $@
 
-# Synthesize with the functional constraints at SS
+# Synthesize with the functional constraints at SS: $(call synth_run,RTL FOLDER,OUT FOLDER)
+define synth_run
+rm -rf $(2)/stages
+bash -c 'set -o pipefail; gatesyn tools/synth.tcl banks=$(BANKS) threads=$(SYNTH_THREADS) rtl=$(1) \
+    "flavours=$(SYNTH_FLAVOURS)" grade=$(GRADE_DIR) out=$(2) 2>&1 | tee $(2)/synth.log'
+endef
+
+# Release 1.0's RTL, given back in a copy, for the layout of release 1.0
 synth: $(SYNTH_DIR)/harare_lpm.v
 
-$(SYNTH_DIR)/harare_lpm.v: $(wildcard rtl/*.v rtl/*.vh) constraints/func.sdc constraints/harare_lpm.sdc \
+$(SYNTH_DIR)/harare_lpm.v: $(RELEASE_1_0_SRC).rtl.sum constraints/func.sdc constraints/harare_lpm.sdc \
         tools/synth.tcl build/grade/grade.ok $(SYNTH_DIR)/settings.txt
-	rm -rf $(SYNTH_DIR)/stages
-	bash -c 'set -o pipefail; gatesyn tools/synth.tcl banks=$(BANKS) threads=$(SYNTH_THREADS) \
-	    "flavours=$(SYNTH_FLAVOURS)" grade=$(GRADE_DIR) out=$(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log'
+	$(call synth_run,$(RELEASE_1_0_SRC)/rtl,$(SYNTH_DIR))
+
+# Release 1.2's RTL, for the equivalence of its ECO
+SYNTH_1_2_DIR := build/synth_1_2
+
+$(SYNTH_1_2_DIR)/settings.txt: synth-settings
+	@mkdir -p $(@D)
+	@echo "BANKS=$(BANKS) flavours=$(SYNTH_FLAVOURS)" | cmp -s - $@ \
+	    || echo "BANKS=$(BANKS) flavours=$(SYNTH_FLAVOURS)" > $@
+
+synth-1.2: $(SYNTH_1_2_DIR)/harare_lpm.v
+
+$(SYNTH_1_2_DIR)/harare_lpm.v: $(wildcard rtl/*.v rtl/*.vh) constraints/func.sdc constraints/harare_lpm.sdc \
+        tools/synth.tcl build/grade/grade.ok $(SYNTH_1_2_DIR)/settings.txt
+	$(call synth_run,rtl,$(SYNTH_1_2_DIR))
 
 # Prove a netlist equal to the RTL
 # Any netlist other than synthesis's own has scan chains: its scan outputs are left out and scan_en is held at 0.
 EQUIV_NETLIST ?= $(SYNTH_DIR)/harare_lpm.v
+EQUIV_SYNTH ?= $(SYNTH_DIR)
+EQUIV_RTL ?= $(RELEASE_1_0_SRC)/rtl
+EQUIV_WORK ?= build/equiv
 EQUIV_WALL ?= 3600
-EQUIV_SCAN = $(if $(filter $(SYNTH_DIR)/harare_lpm.v,$(EQUIV_NETLIST)),0,1)
+EQUIV_SCAN = $(if $(filter $(EQUIV_SYNTH)/harare_lpm.v,$(EQUIV_NETLIST)),0,1)
 
-equiv: $(SYNTH_DIR)/harare_lpm.v $(EQUIV_NETLIST)
-	tclsh tools/equiv.tcl netlist=$(EQUIV_NETLIST) scan=$(EQUIV_SCAN) banks=$(BANKS) \
-	    stages=$(SYNTH_DIR)/stages grade=$(GRADE_DIR) work=build/equiv wall=$(EQUIV_WALL) threads=$(SYNTH_THREADS)
+equiv: $(EQUIV_SYNTH)/harare_lpm.v $(EQUIV_NETLIST)
+	tclsh tools/equiv.tcl netlist=$(EQUIV_NETLIST) scan=$(EQUIV_SCAN) banks=$(BANKS) rtl=$(EQUIV_RTL) \
+	    stages=$(EQUIV_SYNTH)/stages grade=$(GRADE_DIR) work=$(EQUIV_WORK) wall=$(EQUIV_WALL) threads=$(SYNTH_THREADS)

@@ -8,6 +8,7 @@ array set setting {
     out build/synth
     flavours {LVT RVT}
     sdc constraints/func.sdc
+    rtl rtl
 }
 foreach word $argv {
     if {![regexp {^(\w+)=(.*)$} $word -> name value] || ![info exists setting($name)]} {
@@ -15,7 +16,7 @@ foreach word $argv {
     }
     set setting($name) $value
 }
-puts "synth: BANKS=$setting(banks), flavours $setting(flavours), $setting(threads) threads, into $setting(out)"
+puts "synth: $setting(rtl) with BANKS=$setting(banks), flavours $setting(flavours), $setting(threads) threads, into $setting(out)"
 file mkdir $setting(out)
 set_thread_count $setting(threads)
 
@@ -36,7 +37,7 @@ read_liberty [file join $setting(grade) fakeram7_2048x39_SS.lib]
 set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Read the RTL
-read_rtl -top harare_lpm -include rtl -parameter BANKS=$setting(banks) {*}[lsort [glob rtl/*.v]]
+read_rtl -top harare_lpm -include $setting(rtl) -parameter BANKS=$setting(banks) {*}[lsort [glob $setting(rtl)/*.v]]
 
 # Keep registers as written for the register-by-register checks
 set_register_policy keep
