@@ -5,11 +5,13 @@ KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_
 
 .PHONY: four-state four-state-bad
 
-# List the RTL, the SRAM model and the kit's clock gate model
-$(FOUR_STATE_DIR)/files.f: design.json checks/four_state_tb.sv
+# List the RTL of a release, the SRAM model and the kit's clock gate model
+FOUR_STATE_DESIGN ?= design.json
+
+$(FOUR_STATE_DIR)/files.f: $(FOUR_STATE_DESIGN) checks/four_state_tb.sv FORCE
 	@mkdir -p $(@D)
-	@{ echo "-Irtl"; \
-	  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'; \
+	@{ python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    print("\n".join(["-I" + folder for folder in design["inc"]] + design["files"]))' $(FOUR_STATE_DESIGN); \
 	  echo "models/fakeram7_2048x39.v"; \
 	  echo "-v $(KIT_CELL_MODELS)"; \
 	  echo "checks/four_state_tb.sv"; } > $@
@@ -90,3 +92,39 @@ scan-shift-bad: $(SCAN_DIR)/$(SCAN_NAME)_broken.f $(SCAN_CHAINS)
 	  && grep -qx "15 passed, 1 failed" $(SCAN_DIR)/$(SCAN_NAME)_broken.log \
 	  || { echo "scan-shift-bad: the run did not fail on chain $(SCAN_BREAK_CHAIN) alone"; exit 1; }
 	@echo "scan-shift-bad: chain $(SCAN_BREAK_CHAIN) fails and the others pass, as they must"
+
+# Synchroniser delay
+
+SYNC_DELAY_DIR := build/sync_delay
+SYNC_DELAY_RUNS := core_reset apb_reset table_error
+SYNC_DELAY_SIM = poppy sim -f $(1) --top sync_delay_tb --timescale 1ns/1ps --seed 1
+
+.PHONY: sync-delay sync-delay-bad
+
+# List the RTL, the SRAM model, the kit's clock gate model and the bench
+$(SYNC_DELAY_DIR)/files.f: design.json checks/sync_delay_tb.sv FORCE
+	@mkdir -p $(@D)
+	@{ echo "-Irtl"; echo "-Itb"; \
+	  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'; \
+	  echo "models/fakeram7_2048x39.v"; echo "-v $(KIT_CELL_MODELS)"; \
+	  echo "tb/lpm_ref_model.sv"; echo "tb/harare_lpm_tb.sv"; echo "checks/sync_delay_tb.sv"; } > $@
+
+# Run the reset and crossing runs with every synchroniser a cycle slow
+sync-delay: $(SYNC_DELAY_DIR)/files.f
+	@for run in $(SYNC_DELAY_RUNS); do echo "sync-delay: $$run"; \
+	  $(call SYNC_DELAY_SIM,$<) +test=$$run +hold=all > $(SYNC_DELAY_DIR)/$$run.log 2>&1 \
+	    || { tail -n 20 $(SYNC_DELAY_DIR)/$$run.log; exit 1; }; \
+	  tail -n 1 $(SYNC_DELAY_DIR)/$$run.log; done
+
+# Take release 1.1's lookup port, the same as release 1.0's, from its restored copy
+$(SYNC_DELAY_DIR)/files_release_1_1.f: $(SYNC_DELAY_DIR)/files.f $(RELEASE_1_0_SRC)/patched
+	sed 's#^rtl/lpm_port.v$$#$(RELEASE_1_0_SRC)/rtl/lpm_port.v#' $< > $@
+	@grep -q "^$(RELEASE_1_0_SRC)/rtl/lpm_port.v$$" $@ || { echo "sync-delay-bad: no port file to swap"; exit 1; }
+
+# Show the check failing on release 1.1's port
+sync-delay-bad: $(SYNC_DELAY_DIR)/files_release_1_1.f
+	@if $(call SYNC_DELAY_SIM,$<) +test=core_reset +hold=all > $(SYNC_DELAY_DIR)/bad.log 2>&1; then \
+	    echo "sync-delay-bad: release 1.1's port passed"; exit 1; fi
+	@grep -m 2 "request into a port in reset" $(SYNC_DELAY_DIR)/bad.log
+	@grep -q "^sync-delay: FAIL" $(SYNC_DELAY_DIR)/bad.log || { echo "sync-delay-bad: no FAIL line"; exit 1; }
+	@echo "sync-delay-bad: release 1.1's port fails, as it must"
