@@ -33,13 +33,14 @@
     "inc": ["tb"],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 9,
+    "seconds": 12,
     "plusargs": [
       "+test=workload",
       "+test=latency",
       "+test=mixed",
       "+test=hotbank",
       "+test=ecc",
+      "+test=bank_sweep",
       "+test=table_error",
       "+test=freed_array",
       "+test=core_reset",

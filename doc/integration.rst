@@ -264,8 +264,9 @@ Reset and power-up
 ==================
 
 Each reset enters its own synchroniser, and the logic behind it resets
-synchronously, so its clock must run while the reset is asserted. Your reset
-generators must meet these minimum widths:
+synchronously, so its clock must run while the reset is asserted. A pulse
+that no rising edge of its clock samples has no effect. Your reset generators
+must meet these minimum widths:
 
 .. list-table::
    :header-rows: 1
@@ -275,12 +276,15 @@ generators must meet these minimum widths:
      - Minimum low time
      - Reason
    * - ``rst_n``
-     - three ``clk`` cycles
-     - A pulse seen at one edge only leaves the port logic in reset for a
-       cycle while ``req{p}_ready`` is already 1, and a request can be lost.
+     - none
+     - Any pulse that a ``clk`` edge samples resets the core, and
+       ``req{p}_ready`` is 0 while the port logic is in reset. Hold it low for
+       a full ``clk`` cycle if the reset must take effect.
    * - ``presetn``
      - two ``pclk`` cycles
-     - The synchroniser must see it at one edge or more.
+     - After a pulse seen at one edge only, a synchroniser whose first stage
+       resolves a cycle late can let a read in the first cycle after the
+       pulse complete with the data of the read that the reset abandoned.
    * - both, at power-up
      - ``presetn`` three ``pclk`` cycles, and ``rst_n`` low until then and
        for at least eight ``clk`` cycles
@@ -302,7 +306,7 @@ counts):
   table and the root pointers are not affected. An access in progress is
   abandoned, and a table or root write is either written whole or not at
   all. Until the reset takes effect, an access answered just before the fall
-  can drive ``pready`` for up to two cycles with ``psel`` already 0.
+  can drive ``pready`` for up to three cycles with ``psel`` already 0.
 
 The SRAM contents are undefined after power-up. Write every entry that a
 valid root pointer can reach before you set that pointer's valid bit.

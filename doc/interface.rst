@@ -597,10 +597,12 @@ requested can run.
 Core reset
 ----------
 
-Hold ``rst_n`` low for at least three ``clk`` cycles, so that the synchroniser
-sees it at two edges or more. After a pulse that it sees at one edge only, the
-port logic is in reset for one cycle while ``req{p}_ready`` is already 1 again,
-and a request that transfers in that cycle is lost.
+``rst_n`` needs no minimum width. A pulse that no rising edge of ``clk``
+samples has no effect, and one that the synchroniser samples at one edge or
+more resets the core as described below. A pulse shorter than a ``clk`` cycle
+can be sampled at one edge or at none. ``req{p}_ready`` is 0 in every cycle in
+which the port logic is in reset, whatever the width of the pulse, so no
+request transfers into a port in reset.
 
 ``rst_n`` passes a three-stage synchroniser. Its output closes
 ``req{p}_ready`` at once and resets the rest of the core through one more
@@ -655,21 +657,32 @@ The APB side sees the core's reset through a two-stage synchroniser on
   either fails without effect or completes normally. Retry it if it fails.
   Later accesses complete normally.
 
+A core reset shorter than a ``pclk`` cycle can pass without the APB side
+seeing it. A core access pending at that reset still ends with ``pslverr``,
+and later accesses complete normally.
+
 APB reset
 ---------
 
 ``presetn`` passes a two-stage synchroniser on ``pclk``, so the APB side enters
 reset at the second or third rising edge of ``pclk`` after ``presetn`` falls.
-Hold ``presetn`` low for at least two ``pclk`` cycles, so that the synchroniser
-sees it at one edge or more. While the APB side is in reset, ``pready`` is 0,
-so no access completes.
+Hold ``presetn`` low for at least two ``pclk`` cycles. After a pulse that the
+synchroniser sees at one edge only, and whose first stage resolves a cycle
+late, a read that starts in the first cycle after the pulse can complete at
+once with the data of the read that the reset abandoned. While the APB side is
+in reset, ``pready`` is 0, so no access completes.
 
 Until the reset takes effect the APB side keeps working. If the master drops
 ``psel`` when ``presetn`` falls, an access that is answered just before or
-after the fall drives ``pready``, with ``pslverr`` and ``prdata``, from its
-answer until the reset takes effect, for at most two cycles in which ``psel``
-is already 0. As APB3 requires, the master samples these outputs only in the
-access phase, so it ignores them.
+after the fall drives ``pready`` and ``pslverr`` from its answer until the
+reset takes effect. ``pready`` can then be 1 at up to the first three rising
+edges of ``pclk`` after the fall, or two when the synchroniser's first stage
+resolves at once, while ``psel`` is already 0. ``prdata`` shows the read's
+data, or 0 where ``pwrite`` was already 1 when the answer arrived. As APB3
+requires, the master samples these outputs only in the access phase, so it
+ignores them. While the APB side is in reset no access completes, for a
+``presetn`` pulse of any width, because the same synchroniser output resets
+the APB logic and holds ``pready`` at 0.
 
 * Lookups, the error counters and the root pointers are not affected.
 * An access in progress is abandoned. A table or root write is either written

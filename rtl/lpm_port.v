@@ -47,11 +47,12 @@ module lpm_port #(
   reg pop_q;
   reg retire_q;
 
-  // Gate ready with the early reset
+  // Gate ready with both resets
   // The ready register can hold 1 in the first cycle of a reset, so the
   // synchroniser output, which leads the reset of the logic by a cycle,
-  // holds the pin low.
-  assign req_ready = ready & !rst_early;
+  // holds the pin low. After a reset pulse seen at one edge only, the
+  // early reset has already fallen in that cycle, so rst holds it too.
+  assign req_ready = ready & !rst_early & !rst;
 
   wire accept = req_valid & req_ready;
 
