@@ -16,6 +16,11 @@ export BANKS DIE_STEPS THREADS FLOW_DIR NETLIST SDC LIBERTY_DIR
 OPENROAD := openroad -no_init -no_splash -exit
 PYTHON := python3
 
+# Release 1.0's sources, given back in a copy
+# rtl/, tb/ and design.json hold release 1.2. Patches in eco/release_1_0 give release 1.0's RTL, testbench and
+# design.json back in RELEASE_1_0_SRC, where design.json names the copies. Release 1.1 changed no RTL.
+RELEASE_1_0_SRC := $(BUILD)/release_1_0
+
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
@@ -228,6 +233,9 @@ test-checks:
 	@echo "test-checks: clock skew, a port register 41 ps early"
 	@if $(PYTHON) checks/clock_skew.py tests/cases/clock_skew_bad.tsv; then \
 	  echo "test-checks: FAIL, the bad case passed"; exit 1; fi
+	@echo "test-checks: layout changes, a cell moved and another replaced"
+	@if $(PYTHON) checks/def_changes.py tests/cases/clock_trunk_bad.def tests/cases/def_changes_moved.def; then \
+	  echo "test-checks: FAIL, the bad case passed"; exit 1; fi
 	@echo "test-checks: PASS, every check fails on its bad input"
 
 clean-flow:
@@ -235,9 +243,26 @@ clean-flow:
 
 FORCE:
 
+# Copy the sources and patch them back to release 1.0
+# Synthesis of release 1.0 follows a checksum of the copied RTL, so it reruns only when that RTL changes.
+$(RELEASE_1_0_SRC)/patched: $(wildcard rtl/* tb/* eco/release_1_0/*.patch) design.json
+	@rm -rf $(RELEASE_1_0_SRC) && mkdir -p $(RELEASE_1_0_SRC)
+	cp -r rtl tb design.json $(RELEASE_1_0_SRC)/
+	@for patch_file in eco/release_1_0/*.patch; do echo "release 1.0: applying $$patch_file"; \
+	  patch -s -p1 -d $(RELEASE_1_0_SRC) < $$patch_file || exit 1; done
+	@touch $@
+
+$(RELEASE_1_0_SRC).rtl.sum: $(RELEASE_1_0_SRC)/patched
+	@sha1sum $(RELEASE_1_0_SRC)/rtl/* > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "release 1.0: RTL copy changed"; fi
+
+release-1.0-source: $(RELEASE_1_0_SRC)/patched
+
+.PHONY: release-1.0-source
+
 # Continuous integration
-# The function checks run beside the layout; every step runs, and the summary counts the failures. The release
-# 1.1 ECO and its layout reports run on the release 1.0 layout.
+# The function checks of release 1.2 run beside the layout; every step runs, and the summary counts the failures.
+# The release 1.1 ECO runs on the release 1.0 layout and the release 1.2 ECO on its result.
 CI_DIR := $(BUILD)/ci
 SIGNOFF := signoff run signoff/harare_lpm.toml
 # Parallel checks in a whole sign-off run (50 min at 8 on 15 cores in run r15)
@@ -248,8 +273,8 @@ SIGNOFF_FLAGS ?= --release
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
 	$(MAKE) -j3 grade
-	@( $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 --out $(CI_DIR)/function \
-	   > $(CI_DIR)/function.log 2>&1; echo $$? > $(CI_DIR)/function.rc ) &
+	@( signoff run signoff/harare_lpm_1_2.toml --only lock,design,bench,coverage,mutants -j 6 \
+	   --out $(CI_DIR)/function > $(CI_DIR)/function.log 2>&1; echo $$? > $(CI_DIR)/function.rc ) &
 	@bash checks/ci_steps.sh \
 	  "layout:$(MAKE) layout" \
 	  "early:$(SIGNOFF) --early $(FLOW_DIR)/placed.def --out $(CI_DIR)/early" \
@@ -258,27 +283,41 @@ ci:
 	  "route-gate:$(PYTHON) checks/route_gate.py $(FLOW_DIR)/reports/final.rpt signoff/pending" \
 	  "eco:$(MAKE) eco" \
 	  "eco-route-gate:$(PYTHON) checks/route_gate.py $(ECO_DIR)/reports/final.rpt signoff/pending" \
-	  "checks-fail-on-bad-input:$(MAKE) test-checks grade-check four-state-bad scan-shift-bad && ! $(PYTHON) checks/route_gate.py tests/cases/route_gate_bad.rpt signoff/pending" \
+	  "eco-1.2:$(MAKE) eco-1.2" \
+	  "eco-1.2-route-gate:$(PYTHON) checks/route_gate.py $(ECO_1_2_DIR)/reports/final.rpt signoff/pending" \
+	  "checks-fail-on-bad-input:$(MAKE) test-checks grade-check four-state-bad scan-shift-bad sync-delay-bad && ! $(PYTHON) checks/route_gate.py tests/cases/route_gate_bad.rpt signoff/pending" \
 	  "four-state:$(MAKE) four-state" \
-	  "scan-shift:$(MAKE) scan-shift" \
-	  "equivalence:$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/final.v" \
+	  "sync-delay:$(MAKE) sync-delay" \
+	  "scan-shift:$(MAKE) eco-1.2-scan-shift" \
+	  "equivalence:$(MAKE) synth-1.2 eco-1.2-equiv" \
 	  "function:while [ ! -f $(CI_DIR)/function.rc ]; do sleep 20; done; tail -n 30 $(CI_DIR)/function.log; exit \$$(cat $(CI_DIR)/function.rc)"
 
-# Rebuild release 1.0 from a clean checkout, apply the release 1.1 ECO and run the whole sign-off of 1.1
-# The ECO's sign-off draws other mutants and DRC windows than release 1.0's did.
+# Rebuild release 1.0 from a clean checkout, apply the release 1.1 and 1.2 ECOs and run the whole sign-off of 1.2
+# Each release's sign-off draws its own mutants and DRC windows: release 1.0 took the first draw, release 1.1
+# seed 2 and release 1.2 seed 3.
 SIGNOFF_ECO := signoff run signoff/harare_lpm_eco.toml
 SIGNOFF_ECO_SEED ?= 2
+SIGNOFF_1_2 := signoff run signoff/harare_lpm_1_2.toml
+SIGNOFF_1_2_SEED ?= 3
+RELEASE_1_0_DESIGN := FOUR_STATE_DESIGN=$(RELEASE_1_0_SRC)/design.json
 
-signoff: layout eco eco-views eco-source
-	$(MAKE) check-floorplan check-layout four-state eco-scan-shift eco-reserved-coupling eco-check-views
+signoff: layout eco eco-1.2 eco-1.2-views eco-source synth-1.2
+	$(MAKE) check-floorplan check-layout four-state sync-delay eco-1.2-scan-shift eco-1.2-reserved-coupling \
+	  eco-1.2-check-views
+	$(SIGNOFF_1_2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --seed $(SIGNOFF_1_2_SEED) --record
+
+# Rebuild release 1.0, apply the release 1.1 ECO and run the whole sign-off of 1.1
+signoff-1.1: layout eco eco-views eco-source
+	$(MAKE) check-floorplan check-layout four-state eco-scan-shift eco-reserved-coupling eco-check-views \
+	  $(RELEASE_1_0_DESIGN)
 	$(SIGNOFF_ECO) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --seed $(SIGNOFF_ECO_SEED)
 
 # Rebuild release 1.0 alone and run its whole sign-off
-signoff-1.0: layout views
-	$(MAKE) check-floorplan check-layout four-state scan-shift reserved-coupling
+signoff-1.0: layout views release-1.0-source
+	$(MAKE) check-floorplan check-layout four-state scan-shift reserved-coupling $(RELEASE_1_0_DESIGN)
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-.PHONY: ci signoff signoff-1.0
+.PHONY: ci signoff signoff-1.1 signoff-1.0
 
 # Timing with the top level's wires on the reserved tracks
 # The recipe reads the final stage of COUPLING_LAYOUT as it stands and never rebuilds it, and prints the figures
@@ -353,13 +392,13 @@ eco-check-layout: $(ECO_DIR)/final.odb
 	$(PYTHON) checks/slvt_share.py $(ECO_DIR)/final.v
 	$(PYTHON) checks/clock_skew.py $(ECO_DIR)/reports/final_clock.tsv
 
-# Copy the flow's scripts, the testbench and design.json, and patch them for release 1.1
+# Copy the flow's scripts, release 1.0's testbench and design.json, and patch them for release 1.1
 # The patches name their files from the project's root.
-$(ECO_SRC)/patched: $(wildcard flow/* tb/* eco/*.patch) design.json eco/crossing_couplings.py
+$(ECO_SRC)/patched: $(wildcard flow/* eco/release_1_1/*.patch) eco/crossing_couplings.py $(RELEASE_1_0_SRC)/patched
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r flow tb design.json $(ECO_SRC)/
+	cp -r flow $(RELEASE_1_0_SRC)/tb $(RELEASE_1_0_SRC)/design.json $(ECO_SRC)/
 	cp eco/crossing_couplings.py $(ECO_FLOW)/
-	@for patch_file in eco/*.patch; do echo "eco: applying $$patch_file"; \
+	@for patch_file in eco/release_1_1/*.patch; do echo "eco: applying $$patch_file"; \
 	  patch -s -p1 -d $(ECO_SRC) < $$patch_file || exit 1; done
 	@touch $@
 
@@ -383,3 +422,75 @@ ECO_COUPLING_DIR ?= $(ECO_COUPLING_LAYOUT)/coupling_1.1
 eco-reserved-coupling: $(ECO_SRC)/patched
 	$(MAKE) reserved-coupling COUPLING_LAYOUT=$(ECO_COUPLING_LAYOUT) COUPLING_DIR=$(ECO_COUPLING_DIR) \
 	  COUPLING_SCRIPT=$(ECO_FLOW)/reserved_coupling.tcl
+
+# Release 1.2: the port ready reset ECO
+# The ECO reads the final database of release 1.1 and writes its own in ECO_1_2_DIR, where the flow's final stage
+# fills it. Release 1.2 keeps release 1.1's patched layout scripts for its views and its reserved-track check.
+ECO_1_2_DIR ?= $(BUILD)/eco_1_2
+ECO_1_2_VIEWS_DIR ?= $(ECO_1_2_DIR)/views
+export RESET_ECO_START := $(ECO_DIR)/final.odb
+
+.PHONY: eco-1.2 eco-1.2-check-layout eco-1.2-changes eco-1.2-views eco-1.2-check-views eco-1.2-scan-shift
+.PHONY: eco-1.2-reserved-coupling eco-1.2-equiv
+
+eco-1.2: $(ECO_1_2_DIR)/final.gds $(ECO_1_2_DIR)/final.png eco-1.2-check-layout eco-1.2-changes
+
+$(ECO_1_2_DIR)/coupling_eco.sum: eco/reset_ready.tcl $(ECO_HOOKS) tools/eco.mk $(FLOW_COMMON) $(ECO_DIR)/final.sum FORCE
+$(ECO_1_2_DIR)/final.sum: flow/final.tcl $(FLOW_COMMON) $(ECO_1_2_DIR)/coupling_eco.sum FORCE
+
+$(ECO_1_2_DIR)/%.sum:
+	@mkdir -p $(@D)
+	@{ echo "BANKS=$(BANKS) DIE_STEPS=$(DIE_STEPS) NETLIST=$(NETLIST) SDC=$(SDC) LIBERTY_DIR=$(LIBERTY_DIR)"; \
+	  sha1sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "eco 1.2: inputs of $* changed"; fi
+
+$(ECO_1_2_DIR)/coupling_eco.odb: $(ECO_1_2_DIR)/coupling_eco.sum | $(ECO_DIR)/final.odb
+	cp $(ECO_DIR)/reserved_m7_tracks.txt $(ECO_DIR)/scan_chains.txt $(ECO_1_2_DIR)/
+	$(call pnr_run_in,$(ECO_1_2_DIR),reset_ready,eco/reset_ready.tcl)
+	@cat $(ECO_1_2_DIR)/reports/reset_ready_eco.rpt
+
+$(ECO_1_2_DIR)/final.odb: $(ECO_1_2_DIR)/final.sum | $(ECO_1_2_DIR)/coupling_eco.odb
+	$(call pnr_run_in,$(ECO_1_2_DIR),final,flow/final.tcl)
+	@cat $(ECO_1_2_DIR)/reports/final.rpt
+
+$(ECO_1_2_DIR)/final.gds: $(ECO_1_2_DIR)/final.odb flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(ECO_1_2_DIR)/final.def -rd gds_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lef_files=$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
+	  -rd "cell_gds=$(CELL_GDS)"
+
+$(ECO_1_2_DIR)/final.png: $(ECO_1_2_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_1_2_DIR)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.6 \
+	  $(OPENROAD) flow/picture.tcl
+
+# Layout reports of release 1.2's final design
+eco-1.2-check-layout: $(ECO_1_2_DIR)/final.odb
+	$(PYTHON) checks/clock_trunk.py $(ECO_1_2_DIR)/final.def
+	$(PYTHON) checks/reserved_tracks.py $(ECO_1_2_DIR)/final.def --lef $(TECH_LEF) \
+	  --tracks $(ECO_1_2_DIR)/reserved_m7_tracks.txt
+	$(PYTHON) checks/slvt_share.py $(ECO_1_2_DIR)/final.v
+	$(PYTHON) checks/clock_skew.py $(ECO_1_2_DIR)/reports/final_clock.tsv
+
+# Cells and routed nets of release 1.2 that differ from release 1.1, fill aside
+eco-1.2-changes: $(ECO_1_2_DIR)/final.odb checks/def_changes.py
+	$(PYTHON) checks/def_changes.py $(ECO_DIR)/final.def $(ECO_1_2_DIR)/final.def \
+	  --out $(ECO_1_2_DIR)/reports/def_changes.txt
+
+# Hand-off views of release 1.2
+eco-1.2-views: $(ECO_1_2_DIR)/final.gds $(ECO_SRC)/patched
+	$(call write_views,$(ECO_1_2_DIR),$(ECO_1_2_VIEWS_DIR),$(ECO_FLOW))
+
+eco-1.2-check-views:
+	$(MAKE) check-views VIEWS_DIR=$(ECO_1_2_VIEWS_DIR)
+
+eco-1.2-scan-shift:
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_1_2_DIR)/final.v SCAN_CHAINS=$(ECO_1_2_DIR)/scan_chains.txt \
+	  SCAN_DIR=$(ECO_1_2_DIR)/scan
+
+eco-1.2-reserved-coupling: $(ECO_SRC)/patched
+	$(MAKE) reserved-coupling COUPLING_LAYOUT=$(ECO_1_2_DIR) COUPLING_DIR=$(ECO_1_2_DIR)/coupling \
+	  COUPLING_SCRIPT=$(ECO_FLOW)/reserved_coupling.tcl
+
+# Prove release 1.2's routed netlist equal to its RTL
+eco-1.2-equiv: $(ECO_1_2_DIR)/final.odb
+	$(MAKE) equiv EQUIV_NETLIST=$(ECO_1_2_DIR)/final.v EQUIV_SYNTH=$(SYNTH_1_2_DIR) EQUIV_RTL=rtl \
+	  EQUIV_WORK=$(ECO_1_2_DIR)/equiv

@@ -4,8 +4,8 @@
    "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
    "bench": {
      "top": "harare_lpm_tb",
--    "files": ["tb/lpm_ref_model.sv", "tb/harare_lpm_tb.sv"],
--    "inc": ["tb"],
+-    "files": ["build/release_1_0/tb/lpm_ref_model.sv", "build/release_1_0/tb/harare_lpm_tb.sv"],
+-    "inc": ["build/release_1_0/tb"],
 +    "files": ["build/eco/src/tb/lpm_ref_model.sv", "build/eco/src/tb/harare_lpm_tb.sv"],
 +    "inc": ["build/eco/src/tb"],
      "data": [],
@@ -26,7 +26,7 @@
      ]
    },
    "spec": "doc/plan.rst",
--  "model": "tb/lpm_ref_model.sv",
+-  "model": "build/release_1_0/tb/lpm_ref_model.sv",
 +  "model": "build/eco/src/tb/lpm_ref_model.sv",
    "macros": ["fakeram7_2048x39"],
    "platform": "asap7",

@@ -1,0 +1,97 @@
+include = "signoff/harare_lpm.limits.toml"
+design = "design.json"
+
+[vars]
+layout = "build/eco_1_2"
+
+[files]
+synth = "build/synth_1_2/harare_lpm.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# Grade's derived Liberty set, made by make grade
+[[corner]]
+name = "SS"
+lib = ["build/grade/lib/asap7sc7p5t_*_SS_*.lib"]
+
+[[corner]]
+name = "TT"
+lib = ["build/grade/lib/asap7sc7p5t_*_TT_*.lib"]
+
+[[corner]]
+name = "FF"
+lib = ["build/grade/lib/asap7sc7p5t_*_FF_*.lib"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["models/fakeram7_2048x39.v"]
+lib = { SS = "build/grade/lib/fakeram7_2048x39_SS.lib", TT = "build/grade/lib/fakeram7_2048x39_TT.lib", FF = "build/grade/lib/fakeram7_2048x39_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset of the APB address is ignored, as the interface specifies"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.chain"]
+modes = ["func"]
+reason = "core reset input, synchronised in three stages on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.chain"]
+modes = ["func"]
+reason = "APB reset input, synchronised in two stages on pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request_toggle", "u_cdc.answer_toggle"]
+reason = "toggle handshake of table operations: three stages into clk, two into pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["table_reset"]
+reason = "core reset state, seen on the APB side so that core accesses fail at once during a core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.held_op", "u_cdc.held_level", "u_cdc.held_bank", "u_cdc.held_index", "u_cdc.held_data"]
+reason = "held request, loaded a pclk cycle before the request toggle flips and captured on clk once the synchronised toggle differs from the answer toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.answer_outcome", "u_cdc.answer_data", "u_cdc.answer_aborted"]
+reason = "held answer, loaded before the answer toggle flips and sampled on pclk once the synchronised answer toggle equals the request toggle"
+
+# Release 1.2: the port ready reset ECO on the final layout of release 1.1
+# The gates that the ECO adds and the nets it reroutes are its own; every other cell stays where it stood.
+[frozen]
+start = "build/eco/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# The ECO's own placement target: no cell of release 1.1 moves or goes
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
