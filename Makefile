@@ -183,8 +183,8 @@ test-views-checks:
 
 .PHONY: views
 
-# Picture for the README, a reduced copy of the release 1.1 layout's picture
-readme-picture: $(BUILD)/eco/final.png
+# Picture for the README, a reduced copy of the release 1.2 layout's picture
+readme-picture: $(BUILD)/eco_1_2/final.png
 	convert $< -resize 640x -colors 256 doc/layout.png
 
 .PHONY: readme-picture

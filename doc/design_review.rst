@@ -181,3 +181,35 @@ had been added to the plan after the first.
        none, and no operation starts until the crossing has been quiet for
        four ``pclk`` cycles.
      - ``apb_reset``
+
+Found after release 1.1
+=======================
+
+This case was found by reasoning about reset pulses after release 1.0 was
+frozen. Release 1.0 and 1.1 met it with a minimum reset width, and release
+1.2 fixes it in the RTL and in the layout by ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - A1
+     - An ``rst_n`` pulse that the core reset synchroniser samples at one
+       edge only makes ``core_reset_early`` 1 for one cycle and the port
+       reset 1 for the next. In that cycle ``req{p}_ready`` can already be
+       1, so a request transfers into a port in reset and is lost without a
+       result.
+     - serious
+     - ``req{p}_ready`` is gated with the port reset as well as the early
+       reset, so it is 0 in every cycle in which the port logic is in
+       reset. The minimum ``rst_n`` width of three ``clk`` cycles is
+       dropped. Release 1.2 adds one AND2 gate a port on the release 1.1
+       layout.
+     - ``core_reset`` (45 pulses of 0 to 5 sampled edges, fails on release
+       1.1), ``make sync-delay`` (every synchroniser a cycle slow, fails on
+       release 1.1), runs r19 and r20

@@ -90,11 +90,12 @@ abstract, whose M7 obstructions follow the block's own shapes. The
 reserved-track check counts both.
 
 Route your own nets on the reserved tracks as you like, switching or not.
-Release 1.1 of the block is closed with a wire on every reserved track whose
-couplings to the block count twice on every block net, clock nets included,
-as for a neighbour switching against them (runs r16 and r17). Release 1.0 was
+Releases 1.1 and 1.2 of the block are closed with a wire on every reserved
+track whose couplings to the block count twice on every block net, clock nets
+included, as for a neighbour switching against them (runs r16, r17 and r19). Release 1.0 was
 not, and asked you to keep your nets quiet beside its M7 clock wires; that
-list is gone. ``make eco-reserved-coupling`` times the block in these cases,
+list is gone. ``make eco-1.2-reserved-coupling`` (``make
+eco-reserved-coupling`` for release 1.1) times the block in these cases,
 and fails unless the first five meet every limit. The last case bounds a
 coupling that the others count once: a block wire on M6 that crosses your
 wire, which the extraction gives as ground capacitance only (2,701 fF over
@@ -105,28 +106,28 @@ of the clock case. The block's M8 carries only its supply.
    :header-rows: 1
    :widths: 40 15 15 15 15
 
-   * - Extraction (``make eco-reserved-coupling``, release 1.1)
+   * - Extraction (``make eco-1.2-reserved-coupling``, release 1.2, run r19)
      - Setup WNS (ps)
      - Hold WNS (ps)
      - Worst M7 clock slew (ps)
      - Pins over limit
    * - Tracks empty
-     - +16.8
+     - +15.8
      - +13.0
      - 54.6
      - 0
    * - Your wires, couplings once
-     - +10.6
+     - +9.6
      - +10.5
      - 57.0
      - 0
    * - Your wires, twice on signal nets, once on clock nets
-     - +10.6
+     - +9.6
      - +10.5
      - 57.0
      - 0
    * - Your wires, couplings not counted (as for nets switching with the block's)
-     - +17.4
+     - +16.4
      - +13.1
      - 55.5
      - 0
@@ -325,10 +326,12 @@ pin and ends at the flop nearest its ``scan_out`` pin.
 Hand-off views
 ==============
 
-``make eco-views`` builds the views of release 1.1 from the routed block
-into ``build/eco/views``, and ``make eco-check-views`` times the constraints
-and the models against the netlist. ``make views`` and ``make check-views``
-do the same for release 1.0 in ``build/views``.
+``make eco-1.2-views`` builds the views of release 1.2 from the routed block
+into ``build/eco_1_2/views``, and ``make eco-1.2-check-views`` times the
+constraints and the models against the netlist. ``make eco-views`` and
+``make eco-check-views`` do the same for release 1.1 in ``build/eco/views``,
+and ``make views`` and ``make check-views`` for release 1.0 in
+``build/views``.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +368,7 @@ do the same for release 1.0 in ``build/views``.
    * - ``reserved_m7_tracks.txt``
      - The reserved M7 tracks of the outline. Release 1.0 also listed the
        spans beside its clock wires that the top had to keep quiet (the views
-       of ``make views``); release 1.1 needs no such list.
+       of ``make views``); releases 1.1 and 1.2 need no such list.
    * - ``scan_chains.txt``
      - Order, length and polarity of the 16 scan chains
 

@@ -169,3 +169,11 @@ uncertainty, in ps. Area is the standard-cell and macro area reported by the sta
      - 0
      - 0 beyond stock rules
      - 124,338
+   * - `r19 <r19_reset_ready_eco.rst>`_
+     - release 1.2 ECO on the release 1.1 database (4 AND2 gates, 8 nets rerouted), routed; reserved-coupling, views, partial sign-off
+     - +12.0 (flow); +18.4 (sign-off slack); +2.1 with clock couplings twice
+     - 0
+     - +13.0 (FF); +12.8 (sign-off); +5.8 with clock couplings twice
+     - 0
+     - 0 router violations
+     - 124,338
