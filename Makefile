@@ -304,7 +304,14 @@ RELEASE_1_0_DESIGN := FOUR_STATE_DESIGN=$(RELEASE_1_0_SRC)/design.json
 signoff: layout eco eco-1.2 eco-1.2-views eco-source synth-1.2
 	$(MAKE) check-floorplan check-layout four-state sync-delay eco-1.2-scan-shift eco-1.2-reserved-coupling \
 	  eco-1.2-check-views
-	$(SIGNOFF_1_2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --seed $(SIGNOFF_1_2_SEED) --record
+	$(SIGNOFF_1_2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --seed $(SIGNOFF_1_2_SEED)
+
+# Record release 1.2's main figures in runs/signoff.csv, for the release run to compare with
+# A release run can't record, so this runs first on the same build, with the checks that give the figures.
+SIGNOFF_RECORD_CHECKS := bench,size,placement,routing,power,slack,exceptions,constrained,goals,record
+
+signoff-record: layout eco eco-1.2 synth-1.2
+	$(SIGNOFF_1_2) -j $(SIGNOFF_JOBS) --seed $(SIGNOFF_1_2_SEED) --record --only $(SIGNOFF_RECORD_CHECKS)
 
 # Rebuild release 1.0, apply the release 1.1 ECO and run the whole sign-off of 1.1
 signoff-1.1: layout eco eco-views eco-source
@@ -317,7 +324,7 @@ signoff-1.0: layout views release-1.0-source
 	$(MAKE) check-floorplan check-layout four-state scan-shift reserved-coupling $(RELEASE_1_0_DESIGN)
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-.PHONY: ci signoff signoff-1.1 signoff-1.0
+.PHONY: ci signoff signoff-record signoff-1.1 signoff-1.0
 
 # Timing with the top level's wires on the reserved tracks
 # The recipe reads the final stage of COUPLING_LAYOUT as it stands and never rebuilds it, and prints the figures
