@@ -308,7 +308,7 @@ signoff: layout eco eco-1.2 eco-1.2-views eco-source synth-1.2
 
 # Record release 1.2's main figures in runs/signoff.csv, for the release run to compare with
 # A release run can't record, so this runs first on the same build, with the checks that give the figures.
-SIGNOFF_RECORD_CHECKS := bench,size,placement,routing,power,slack,exceptions,constrained,goals,record
+SIGNOFF_RECORD_CHECKS := bench,size,frozen,placement,routing,power,slack,exceptions,constrained,goals,record
 
 signoff-record: layout eco eco-1.2 synth-1.2
 	$(SIGNOFF_1_2) -j $(SIGNOFF_JOBS) --seed $(SIGNOFF_1_2_SEED) --record --only $(SIGNOFF_RECORD_CHECKS)

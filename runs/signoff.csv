@@ -14,6 +14,21 @@ harare_lpm,setup_slack_ns,0.034799
 harare_lpm,synth_cells,93704
 harare_lpm,timed_endpoints,91140
 harare_lpm,wire_length_um,966631
+harare_lpm_1_2,bench_full_depth_latency_cycles,22
+harare_lpm_1_2,bench_lookups_per_kcycle,3393
+harare_lpm_1_2,cell_area_um2,21876.8
+harare_lpm_1_2,core_area_um2,219041
+harare_lpm_1_2,die_area_um2,223128
+harare_lpm_1_2,excepted_endpoints,400
+harare_lpm_1_2,exceptions,7
+harare_lpm_1_2,hold_slack_ns,0.012763
+harare_lpm_1_2,max_delays_ns,0.8695
+harare_lpm_1_2,period_ns,0.8695
+harare_lpm_1_2,power_mw,152.905
+harare_lpm_1_2,setup_slack_ns,0.018364
+harare_lpm_1_2,synth_cells,93897
+harare_lpm_1_2,timed_endpoints,91140
+harare_lpm_1_2,wire_length_um,967792
 harare_lpm_eco,bench_full_depth_latency_cycles,22
 harare_lpm_eco,bench_lookups_per_kcycle,3393
 harare_lpm_eco,cell_area_um2,21876.5
