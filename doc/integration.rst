@@ -150,7 +150,7 @@ kit's M1 and M2 rails through M5, M6 and minimum-width M7 straps to M8 and M9
 meshes. Connect the top's grid to every M9 strap.
 
 The block's own static IR drop, from its M9 pins to the cells, is 1.04% on
-VDD and 1.08% on VSS (sign-off runs r15 for release 1.0, r17 and r18 for 1.1, TT, with the activity of the
+VDD and 1.08% on VSS (sign-off runs r15 for release 1.0, r17 and r18 for 1.1, r21 for 1.2, TT, with the activity of the
 testbench's ``workload`` run and the supplies ideal at the M9 pins). Drops
 add through the hierarchy, so of the 3% rail budget the top keeps 1.96% on VDD and 1.92% on VSS for
 its own grid from the bumps to the block's pins.
@@ -166,7 +166,7 @@ view and are estimates.
    :header-rows: 1
    :widths: 60 40
 
-   * - Item (sign-off of release 1.1, runs r17 and r18)
+   * - Item (sign-off of release 1.2, runs r20 and r21; release 1.1 the same)
      - Figure
    * - Block power at 1.15 GHz, TT
      - 152.9 mW, of which 96.9 mW in the 30 SRAMs

@@ -177,3 +177,11 @@ uncertainty, in ps. Area is the standard-cell and macro area reported by the sta
      - 0
      - 0 router violations
      - 124,338
+   * - `r20 <r20_clean_build_record.rst>`_
+     - make signoff from a clean checkout of 705b220: releases 1.0, 1.1 and 1.2 rebuilt to their DEF hashes, project scripts pass; release 1.2 figures recorded (--seed 3)
+     - +18.4
+     - 0
+     - +12.8 (FF)
+     - 0
+     - 0 router violations
+     - 124,338
