@@ -185,3 +185,11 @@ uncertainty, in ps. Area is the standard-cell and macro area reported by the sta
      - 0
      - 0 router violations
      - 124,338
+   * - `r21 <r21_release_1_2.rst>`_
+     - make signoff from a clean checkout of cb6235d: release 1.2 SIGNOFF PASS, 29 checks (--release, --seed 3)
+     - +18.4
+     - 0
+     - +12.8 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 124,338
