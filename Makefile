@@ -261,7 +261,8 @@ release-1.0-source: $(RELEASE_1_0_SRC)/patched
 .PHONY: release-1.0-source
 
 # Continuous integration
-# The function checks of release 1.2 run beside the layout; every step runs, and the summary counts the failures.
+# The function checks of release 1.2 run beside the layout, and the early check of the placed design beside the ECOs;
+# every step runs, and the summary counts the failures.
 # The release 1.1 ECO runs on the release 1.0 layout and the release 1.2 ECO on its result.
 CI_DIR := $(BUILD)/ci
 SIGNOFF := signoff run signoff/harare_lpm.toml
@@ -277,7 +278,8 @@ ci:
 	   --out $(CI_DIR)/function > $(CI_DIR)/function.log 2>&1; echo $$? > $(CI_DIR)/function.rc ) &
 	@bash checks/ci_steps.sh \
 	  "layout:$(MAKE) layout" \
-	  "early:$(SIGNOFF) --early $(FLOW_DIR)/placed.def --out $(CI_DIR)/early" \
+	  "early:( $(SIGNOFF) --early $(FLOW_DIR)/placed.def --out $(CI_DIR)/early > $(CI_DIR)/early.log 2>&1; \
+	    echo \$$? > $(CI_DIR)/early.rc ) &" \
 	  "floorplan:$(MAKE) check-floorplan" \
 	  "layout-reports:$(MAKE) check-layout" \
 	  "route-gate:$(PYTHON) checks/route_gate.py $(FLOW_DIR)/reports/final.rpt signoff/pending" \
@@ -290,6 +292,7 @@ ci:
 	  "sync-delay:$(MAKE) sync-delay" \
 	  "scan-shift:$(MAKE) eco-1.2-scan-shift" \
 	  "equivalence:$(MAKE) synth-1.2 eco-1.2-equiv" \
+	  "early-result:while [ ! -f $(CI_DIR)/early.rc ]; do sleep 10; done; tail -n 30 $(CI_DIR)/early.log; exit \$$(cat $(CI_DIR)/early.rc)" \
 	  "function:while [ ! -f $(CI_DIR)/function.rc ]; do sleep 20; done; tail -n 30 $(CI_DIR)/function.log; exit \$$(cat $(CI_DIR)/function.rc)"
 
 # Rebuild release 1.0 from a clean checkout, apply the release 1.1 and 1.2 ECOs and run the whole sign-off of 1.2
