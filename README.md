@@ -302,8 +302,10 @@ machine of runs r20 and r21, release 1.0 took about 8 minutes from an empty
 `build/` to its final layout, the release 1.1 ECO 6 more and the release 1.2
 ECO under a minute, and `make signoff` 1 h 33 min in all, 58 minutes of it
 the sign-off itself (run r21, whose build shared the machine with a CI run).
-A CI rehearsal of commit `cb6235d` in a clean clone with an empty `HOME`
-passed all 15 steps in 25 minutes while sharing the machine with run r21.
+A CI rehearsal of commit `63831de`, which runs the early check in the
+background, passed all 16 steps in 1,233 s (21 minutes) alone in a clean
+clone with an empty `HOME`; one of commit `cb6235d` took 25 minutes while
+sharing the machine with run r21.
 Run one whole sign-off at a time: two beside other work ran the machine's
 47 GB out.
 
