@@ -213,3 +213,153 @@ frozen. Release 1.0 and 1.1 met it with a minimum reset width, and release
      - ``core_reset`` (45 pulses of 0 to 5 sampled edges, fails on release
        1.1), ``make sync-delay`` (every synchroniser a cycle slow, fails on
        release 1.1), runs r19 and r20
+
+Release 2.0 power recovery
+==========================
+
+The power section of the Harare-LPM Specification was reviewed before the
+release 2.0 RTL and layout, against the requirements and the specification
+only. P1 to P5 were found on the first plan of the change and fixed in it,
+and the rows after them come from a second review of the section as
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - P1
+     - An SRAM clock gate in the channel chain either replaces the leaf
+       buffer, so its 5.75 fF clock pin (against a buffer input's 1.12 fF)
+       sits at the top of the 83 um M7 riser whose far pins already reach
+       70.3 to 71.4 ps unrepaired with the top's wires in, or follows the
+       buffer and adds about 36 ps to the read data flight's launch clock,
+       which leaves level 4 bank 0 about 34 ps short with the clock
+       couplings counted twice.
+     - serious
+     - The gate is the macro's leaf driver, an LVT ``ICGx8DC`` that drives
+       the 25 fF macro pin within 45 ps at SS, at the same level of the
+       chain as release 1.2's buffer, so the macro clock arrives as before.
+       Its clock pin must meet 45 ps in every reserved-track case, and the
+       enable's setup is taken at the gate's clock pin.
+     - Clock pin slews and SRAM read path slack in every reserved-track
+       case (``make reserved-coupling-2.0``), sign-off's ``electrical`` and
+       ``slack``
+   * - P2
+     - The ``workload`` run writes the table over APB for about 17,000
+       cycles before about 5,400 cycles of traffic and drain, so its
+       whole-run SRAM duty is 0.13. SRAM gating alone would take the whole-run figure far under any
+       goal while saying nothing of sustained traffic, and the IR check
+       would run at about 0.6 mW a macro, under the requirements' 1.5 mW.
+       In traffic a bank is busy in about 0.56 of the cycles, so 1.5 mW a
+       macro cannot be reached.
+     - serious
+     - Power and IR drop are taken on the traffic window, release 2.0 must
+       draw at most three quarters of release 1.2 on the same window, and
+       the whole-run figure is reported beside it. No macro is below 1.5 mW
+       in the window. The 1.5 mW aim is dropped and the window floor of
+       about 1.9 mW a macro is stated.
+     - Power by group on the window and the whole run for both releases
+       (run r22 and the release 2.0 sign-off), ``make activity``, ``make
+       power-window-2.0``
+   * - P3
+     - A gate on 64 flops loads its output with 28.7 fF of clock pins, and
+       even the largest LVT gate then gives 45.4 ps before any wire. A
+       buffer below the gate puts the gate's output on low metal, and
+       release 1.2 has room for only about 1,000 um more trunk off M6 and
+       M7.
+     - minor
+     - A gate drives 8 to about 40 flops, and wider groups get two gates on
+       one enable.
+     - Sign-off's ``electrical`` (clock pin slews), the clock-trunk share
+       (``make check-layout`` on release 2.0)
+   * - P4
+     - The lane queue head register loads in at least 85% of the cycles, so
+       a gate saves it little while the gate's own clock pin toggles in
+       every cycle. The level 4 context (5 bits) and the reorder buffer tags
+       (6 bits) are under the 8-flop minimum.
+     - minor
+     - Only groups whose window duty makes the saving beat the gate's clock
+       pin are gated, and these three stay on their multiplexers or on the
+       free-running clock.
+     - The group table in the Harare-LPM Specification, section Power, with
+       each group's duty (``make activity``) and power by group
+       (``checks/power_groups.py``)
+   * - P5
+     - Cell swaps from LVT to RVT and cut repeaters judged at placement,
+       which sees no coupling, spend the margin that the reserved-track
+       cases need. M7 signal pins are at 69.9 ps against 70 ps there, and
+       setup at +2.1 ps with the clock couplings counted twice.
+     - minor
+     - Each swap or cut is judged after routing in the worst reserved-track
+       case.
+     - Every reserved-track case on the release 2.0 database (``make
+       reserved-coupling-2.0``)
+   * - Q1
+     - Each register group's gate receives its edge about one gate delay
+       ahead of its flops, so an enable that ended at a hold multiplexer's
+       select in release 1.2 now meets the gate's setup that much earlier,
+       less the multiplexer's own delay, about 25 to 30 ps lost. The lane
+       queue and reorder buffer enables come from the response crossbar,
+       whose paths closed with little slack in release 1.2.
+     - serious
+     - Sign-off times the enable of every gate against its clock pin (a
+       clock gating check), and the layout repairs those paths as any
+       other. No group is kept on its multiplexer unless its enable fails
+       after routing. The flow's final stage of release 2.0 met setup with
+       +23.4 ps at SS before the clock coupling stage.
+     - Sign-off's ``slack`` at SS, and every reserved-track case (``make
+       reserved-coupling-2.0``), both on all 660 gate enables
+   * - Q2
+     - With the hold multiplexers gone, the D pins of every spare entry and
+       reorder buffer slot follow the write bus in every cycle, not only in
+       loading cycles, and each toggle costs the flop's internal power. The
+       estimate scales that data term by the load duty as well, so the lane
+       queue and reorder buffer figures are low. If their whole cut of 14.9
+       mW were lost, the window would still be 120.9 mW, under the goal.
+     - minor
+     - The section Power states the estimate as the clock pin term scaled
+       by duty and the data term not scaled. The goal holds either way.
+     - Sign-off's ``power`` on the window, with power by group from
+       ``checks/power_groups.py``
+   * - Q3
+     - The SRAM gate is called the leaf driver while the register gates
+       drive their flops as well, so it is unclear whether nets into gates
+       count as trunk. Counted as trunk, the nets into the register gates lie
+       on low layers and count against the 90% share.
+     - minor
+     - One rule for every gate: a net that reaches a gate's clock pin is a
+       leaf net, as it reaches a cell other than a tree buffer, and the
+       trunk ends at the last buffer level above it. The SRAM gates follow
+       the same rule. The section Clock tree of the gates says so.
+     - The clock-trunk share on release 2.0 (``make check-layout``), which
+       classes every gate's input net as a leaf net
+   * - Q4
+     - The evidence that the SRAM clock arrives as in release 1.2 compares a
+       clock tree stage estimate of release 2.0 with a final-stage estimate
+       of release 1.2, and gives no FF figure, although hold at the SRAM
+       inputs is judged at FF.
+     - minor
+     - The section Clock tree of the gates compares the final layouts of
+       both releases at SS and FF from the same layout report.
+     - ``make check-layout`` on both final layouts (SRAM and register mean
+       arrivals at SS and FF), sign-off's hold at FF
+   * - Q5
+     - A gate left always enabled (the access context's or a bypass
+       stage's) restores release 1.2's loads, so every result stays the same
+       and the locked testbench cannot see it. Its power, 0.4 or 2.6 mW, is
+       inside the margin of the goal. Only an SRAM gate left on shows, as
+       41 mW over the goal.
+     - minor
+     - The clock gating testbench checks every gated clock in every cycle
+       against release 1.2's load condition, so a gate left on fails it.
+     - ``make gating`` (five runs of the locked testbench), ``make
+       gating-bad`` (an SRAM gate left on fails it), and faults tried by
+       hand with the context enable tied to 1, a spare entry enabled by one
+       arrival only, a reorder slot enabled by one write port only and the
+       bypass stages on the wrong valid bit, each of which failed it
+

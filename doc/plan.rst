@@ -822,6 +822,276 @@ hold at the SRAM inputs, and not setup, is the tighter check on the paths into
 the macros. The insertion delays are handed to the top in the Harare-LPM
 Integration Notes, section Clocks.
 
+Power
+=====
+
+Release 1.2 clocks every SRAM and every register on every edge. The
+macro's Liberty charges 1.345 pJ on each clock edge whether the macro is
+enabled or not, so the 30 macros draw their full 3.26 mW each even when
+idle, and most registers load through a hold multiplexer that keeps its
+value. Release 2.0 gates the SRAM clocks and the register groups that load
+rarely, with the same function, grade, clock, outline, pins and reserved
+tracks.
+
+Traffic window
+--------------
+
+The ``workload`` run writes the table over APB first and then runs
+sustained traffic, so its whole-run figure is mostly idle power. Power is
+therefore judged on the traffic window, the 4,000 cycles that the run
+measures its throughput on. The run prints ``workload: measuring from cycle
+17762 to 21762``. Cycle N is counted at the clock's N-th rising edge, so
+the window runs from 15,444.5 ns to 18,922.5 ns of a 19,688 ns run (22,643
+cycles). ``checks/power_window.py`` holds the sign-off configuration's
+window to the run's printed cycles.
+
+The table gives release 1.2 as measured by sign-off's power and IR checks
+at TT (run r22), on the window and on the whole run. The SRAM duty is the
+share of cycles with a read or a write, counted by ``make activity``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Release 1.2, sign-off power at TT
+     - Window
+     - Whole run
+   * - Total (mW)
+     - 172.2
+     - 152.9
+   * - Macros (mW)
+     - 97.8
+     - 96.9
+   * - Clock network (mW)
+     - 19.1
+     - 18.3
+   * - Sequential (mW)
+     - 33.8
+     - 30.4
+   * - Combinational (mW)
+     - 21.5
+     - 7.3
+   * - Leakage, within the groups above (mW)
+     - 3.9
+     - 3.9
+   * - SRAM duty, mean of 30 banks (range)
+     - 0.560 (0.539 to 0.573)
+     - 0.130
+   * - SRAM power per macro (mW)
+     - 3.26
+     - 3.23
+   * - Static IR drop, worst rail
+     - 1.08% (7.5 mV)
+     - 1.08% (7.6 mV)
+
+SRAM clock gates
+----------------
+
+Each bank clocks its macro through its own clock gate, ``u_sram_gate``,
+enabled by the bank queue's registered ``head_valid``. That is the signal
+the macro already samples as its chip enable, so the macro clock toggles
+in exactly the cycles with a read or a write. The gate's test enable is
+``scan_en``, as on every gate. In the layout the gate is the macro's leaf
+clock driver, an LVT ``ICGx8DC`` at the outer end of the channel, fed by
+the channel's clock chain in place of release 1.2's buffer (see `Clock
+tree`_). Only that size drives the 25 fF macro pin within 45 ps at SS. The
+enable's setup is checked at the gate's clock pin, which is about 45 ps
+ahead of the macro pin.
+
+At the window's duty of 0.560 a macro draws 1.735 mW of clock charge,
+0.129 mW of leakage and about 0.03 mW on its pins, 1.89 mW in all, and the
+30 macros draw about 56.8 mW. The requirements' aim of 1.5 mW a macro
+would need a duty of 0.44, below what the required throughput asks of the
+banks, so the window figure is the floor. Over the whole run, at a duty of
+0.130, a macro draws about 0.56 mW.
+
+Register groups
+---------------
+
+A group of 8 to about 40 flops that loads on one enable gets a clock gate
+in place of its hold multiplexers. A wider group gets two gates on the same
+enable, so that a gate drives its flops within 45 ps without a buffer
+below it. A group is gated only where its enable duty in the window is low
+enough for the saving to beat the gate's own clock pin, which toggles in
+every cycle. Valid bits, pointers, counters and the port registers stay on
+the free-running clock, the port registers so that they stay within 30 ps
+of the mean clock arrival. Every gate is an ``lpm_clock_gate`` instance in
+the RTL, and synthesis adds none. The duties come from ``make activity``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Group
+     - Flops
+     - Gates
+     - Duty
+     - Decision
+   * - Lane queue spare entries (39 to 63 bits)
+     - 8,892
+     - 324
+     - 0.093
+     - Gated, two gates an entry above 40 bits
+   * - Reorder buffer next hop and status (18 bits a slot)
+     - 2,304
+     - 128
+     - 0.026
+     - Gated
+   * - Bypass stages (23 bits a lane and stage)
+     - 1,380
+     - 60
+     - 0.000
+     - Gated
+   * - Bank access context, levels 0 to 3 (9 to 29 bits)
+     - 432
+     - 24
+     - 0.560
+     - Gated, loaded with the access
+   * - SRAM macros
+     - 30 macros
+     - 30
+     - 0.560
+     - Gated
+   * - Lane queue heads
+     - 908
+     - none
+     - 0.89 to 0.92
+     - Free, the gate would toggle as often as the flops
+   * - Bank access context, level 4 (5 bits)
+     - 30
+     - none
+     - 0.560
+     - Free, under 8 flops
+   * - Reorder buffer tags (6 bits a slot)
+     - 768
+     - none
+     - 0.026
+     - Free, under 8 flops
+
+The bank access context loaded in every cycle in release 1.2. It is read
+only by the capture register in the cycle after a read, so from release 2.0
+it loads only with an access, and a bank without an access keeps the last
+one's context. The bypass stages carry a walk that ended early, which the
+``workload`` run never has, so they load only in the lane and stage with a
+valid walk.
+
+Expected cut
+------------
+
+The estimate takes each gated group's release 1.2 window power from
+sign-off's power by instance (``checks/power_groups.py``) and scales it by
+the group's enable duty. That holds for the clock pin. Without the hold
+multiplexer a flop's D pin follows the write bus in every cycle, so part of
+the data term is not cut, and the lane queue and reorder buffer lines are
+the optimistic ones. If their whole cut were lost, the window would still
+be about 121 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Group, window at TT
+     - 1.2 (mW)
+     - 2.0 (mW)
+     - Cut (mW)
+   * - SRAM macros
+     - 97.8
+     - 56.8
+     - 41.0
+   * - Lane queue spare entries
+     - 12.9
+     - 1.2
+     - 11.7
+   * - Reorder buffer slots
+     - 3.3
+     - 0.1
+     - 3.2
+   * - Bypass stages
+     - 2.6
+     - 0.0
+     - 2.6
+   * - Bank access contexts, levels 0 to 3
+     - 1.0
+     - 0.6
+     - 0.4
+   * - Clock network, about half of the free-running load gone
+     - 19.1
+     - 13
+     - 6
+   * - Hold multiplexers, 9,546 fewer cells at synthesis
+     - within 21.5
+     -
+     - 2 to 4
+   * - 566 added gates
+     -
+     - 1.2
+     - -1.2
+   * - Total
+     - 172.2
+     - about 106
+     - about 66
+
+The expected window figure of release 2.0 is about 106 mW, 61% of release
+1.2's. The goal is at most three quarters of release 1.2's window figure,
+129.1 mW, which leaves about 23 mW for the estimates of the clock network
+and the multiplexers, the least certain lines. Over the whole run the SRAM
+cut alone is about 80 mW. The SRAM figures rest on a typical-only view and
+are estimates.
+
+Static IR drop is taken at the window's power. Every macro draws more than
+the requirements' 1.5 mW in the window (1.83 mW at the lowest bank duty of
+0.539), so no macro needs a floor in the IR check. The drop falls with the
+power, from release 1.2's 1.08% on the window.
+
+Clock tree of the gates
+-----------------------
+
+Each register group's gate is a sink of the free-running tree and is placed
+at its flops. The tree builder balances the gated branches against the rest,
+and the flops behind gates reach their edge within the same spread as the
+free-running ones. A gate's clock pin receives its edge about one gate
+delay ahead of its flops, so an enable must arrive that much earlier than it
+did at a hold multiplexer. Every clock pin must meet 45 ps, and at least 90%
+of the trunk wire must stay on M6 and M7. A net that reaches a gate's clock
+pin is a leaf net, SRAM gates included, and the trunk ends at the last
+buffer level above it.
+
+The SRAM gates take the place of the leaf drivers of release 1.2 at the
+same level of the channel chain. The gate's delay and its larger clock pin
+(5.75 fF against a buffer's 1.12 fF) leave the macro clock about as late
+after the register mean as release 1.2's behind its buffer, so the read data
+flight keeps its launch edge. The table compares the final layouts of both
+releases from the same layout report (``checks/clock_skew.py``), before
+release 2.0's clock coupling stage. Delays are in ps from the clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 12 12
+
+   * - Mean arrival
+     - 1.2 SS
+     - 2.0 SS
+     - 1.2 FF
+     - 2.0 FF
+   * - Registers
+     - 439.5
+     - 414.7
+     - 276.4
+     - 259.0
+   * - SRAM clock pins
+     - 494.6
+     - 466.4
+     - 313.1
+     - 297.1
+   * - SRAM after registers
+     - 55.1
+     - 51.7
+     - 36.7
+     - 38.1 The clock coupling repair of release 1.1 runs as a stage of
+the flow, and every reserved-track case is judged on the routed database,
+with the clock couplings counted twice. Cell swaps from LVT to RVT and cut
+repeaters are judged there too, never at placement, which sees no coupling.
+
 Size
 ====
 
