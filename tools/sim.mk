@@ -128,3 +128,76 @@ sync-delay-bad: $(SYNC_DELAY_DIR)/files_release_1_1.f
 	@grep -m 2 "request into a port in reset" $(SYNC_DELAY_DIR)/bad.log
 	@grep -q "^sync-delay: FAIL" $(SYNC_DELAY_DIR)/bad.log || { echo "sync-delay-bad: no FAIL line"; exit 1; }
 	@echo "sync-delay-bad: release 1.1's port fails, as it must"
+
+# SRAM and register group activity
+
+ACTIVITY_DIR := build/activity
+ACTIVITY_DESIGN ?= design.json
+ACTIVITY_SIM = poppy sim -f $(ACTIVITY_DIR)/files.f --top activity_tb --timescale 1ns/1ps --seed 1
+
+.PHONY: activity activity-bad
+
+# List a release's RTL and testbench, the SRAM model, the kit's clock gate model and the counters
+$(ACTIVITY_DIR)/files.f: $(ACTIVITY_DESIGN) checks/activity_tb.sv FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); bench = design["bench"]; \
+	    print("\n".join(["-I" + folder for folder in design["inc"] + bench["inc"]] + design["files"] \
+	      + ["models/fakeram7_2048x39.v", "-v $(KIT_CELL_MODELS)"] + bench["files"] + ["checks/activity_tb.sv"]))' \
+	    $(ACTIVITY_DESIGN) > $@
+
+# Count the SRAM accesses and group loads of the workload run
+activity: $(ACTIVITY_DIR)/files.f
+	@$(ACTIVITY_SIM) +test=workload > $(ACTIVITY_DIR)/workload.log 2>&1 || { tail -n 20 $(ACTIVITY_DIR)/workload.log; exit 1; }
+	@grep "^activity:" $(ACTIVITY_DIR)/workload.log
+	@! grep -q "^activity: ERROR" $(ACTIVITY_DIR)/workload.log
+	@grep -q "^activity: SRAM duty, mean of 30 banks" $(ACTIVITY_DIR)/workload.log \
+	  || { echo "activity: no SRAM duty line"; exit 1; }
+
+# Show the count failing on a run without a traffic window
+activity-bad: $(ACTIVITY_DIR)/files.f
+	@$(ACTIVITY_SIM) +test=latency > $(ACTIVITY_DIR)/latency.log 2>&1 || true
+	@grep -q "^activity: ERROR no cycle fell in the traffic window" $(ACTIVITY_DIR)/latency.log \
+	  || { echo "activity-bad: the latency run passed the count"; exit 1; }
+	@echo "activity-bad: a run without a traffic window fails the count, as it must"
+
+# Clock gating
+
+GATING_DIR := build/gating
+GATING_RUNS := workload mixed hotbank core_reset random,seed=1
+GATING_SIM = poppy sim -f $(1) --top gating_tb --timescale 1ns/1ps --seed 1 --threads 4
+
+.PHONY: gating gating-bad
+
+# List the RTL and testbench, the SRAM model, the kit's clock gate model and the gating checks
+$(GATING_DIR)/files.f: design.json checks/gating_tb.sv FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json; design = json.load(open("design.json")); bench = design["bench"]; \
+	    print("\n".join(["-I" + folder for folder in design["inc"] + bench["inc"]] + design["files"] \
+	      + ["models/fakeram7_2048x39.v", "-v $(KIT_CELL_MODELS)"] + bench["files"] + ["checks/gating_tb.sv"]))' > $@
+
+# Copy the RTL with each SRAM gate enabled in every cycle
+$(GATING_DIR)/bad_files.f: $(GATING_DIR)/files.f FORCE
+	@rm -rf $(GATING_DIR)/bad_rtl
+	@cp -r rtl $(GATING_DIR)/bad_rtl
+	@sed -i "/u_sram_gate (/,/);/ s/(request_valid)/(1'b1)/" $(GATING_DIR)/bad_rtl/lpm_bank.v
+	@! cmp -s rtl/lpm_bank.v $(GATING_DIR)/bad_rtl/lpm_bank.v || { echo "gating-bad: the SRAM gate enable was not found"; exit 1; }
+	@sed 's#^rtl/#$(GATING_DIR)/bad_rtl/#; s#^-Irtl$$#-I$(GATING_DIR)/bad_rtl#' $< > $@
+	@! grep -q "^rtl/" $@ || { echo "gating-bad: the file list still names rtl/"; exit 1; }
+
+# Check every gate against its load condition in each run
+gating: $(GATING_DIR)/files.f
+	@for run in $(GATING_RUNS); do \
+	  args="+test=$$(echo $$run | sed 's/,/ +/g')"; log=$(GATING_DIR)/$$(echo $$run | tr ',=' '__').log; \
+	  echo "gating: $$args"; \
+	  $(call GATING_SIM,$<) $$args > $$log 2>&1 || { tail -n 20 $$log; echo "gating: $$args failed"; exit 1; }; \
+	  grep "^gating: PASS" $$log || { tail -n 20 $$log; echo "gating: no PASS line in $$log"; exit 1; }; \
+	done
+
+# Show the SRAM check failing on a free-running macro clock
+gating-bad: $(GATING_DIR)/bad_files.f
+	@if $(call GATING_SIM,$<) +test=workload > $(GATING_DIR)/bad.log 2>&1; then \
+	    echo "gating-bad: the free-running SRAM clock passed"; exit 1; fi
+	@grep -m 2 "^gating: ERROR SRAM clock" $(GATING_DIR)/bad.log
+	@grep "^gating: FAIL .*SRAM clock check failed" $(GATING_DIR)/bad.log \
+	  || { echo "gating-bad: no FAIL line naming the SRAM check"; exit 1; }
+	@echo "gating-bad: a free-running SRAM clock fails the SRAM check, as it must"

@@ -7,7 +7,7 @@ GRADE_DIR := build/grade/lib
 SYNTH_DIR := build/synth
 KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: grade grade-check synth synth-1.2 synth-settings equiv
+.PHONY: grade grade-check synth synth-1.2 synth-2.0 synth-settings equiv
 
 # Derive each corner's libraries, then hold the whole set to the grade
 grade: build/grade/grade.ok
@@ -50,7 +50,7 @@ $(SYNTH_DIR)/harare_lpm.v: $(RELEASE_1_0_SRC).rtl.sum constraints/func.sdc const
         tools/synth.tcl build/grade/grade.ok $(SYNTH_DIR)/settings.txt
 	$(call synth_run,$(RELEASE_1_0_SRC)/rtl,$(SYNTH_DIR))
 
-# Release 1.2's RTL, for the equivalence of its ECO
+# Release 1.2's RTL, given back in a copy, for the equivalence of its ECO
 SYNTH_1_2_DIR := build/synth_1_2
 
 $(SYNTH_1_2_DIR)/settings.txt: synth-settings
@@ -60,9 +60,23 @@ $(SYNTH_1_2_DIR)/settings.txt: synth-settings
 
 synth-1.2: $(SYNTH_1_2_DIR)/harare_lpm.v
 
-$(SYNTH_1_2_DIR)/harare_lpm.v: $(wildcard rtl/*.v rtl/*.vh) constraints/func.sdc constraints/harare_lpm.sdc \
+$(SYNTH_1_2_DIR)/harare_lpm.v: $(RELEASE_1_2_SRC).rtl.sum constraints/func.sdc constraints/harare_lpm.sdc \
         tools/synth.tcl build/grade/grade.ok $(SYNTH_1_2_DIR)/settings.txt
-	$(call synth_run,rtl,$(SYNTH_1_2_DIR))
+	$(call synth_run,$(RELEASE_1_2_SRC)/rtl,$(SYNTH_1_2_DIR))
+
+# Release 2.0's RTL, for its layout
+SYNTH_2_0_DIR := build/synth_2_0
+
+$(SYNTH_2_0_DIR)/settings.txt: synth-settings
+	@mkdir -p $(@D)
+	@echo "BANKS=$(BANKS) flavours=$(SYNTH_FLAVOURS)" | cmp -s - $@ \
+	    || echo "BANKS=$(BANKS) flavours=$(SYNTH_FLAVOURS)" > $@
+
+synth-2.0: $(SYNTH_2_0_DIR)/harare_lpm.v
+
+$(SYNTH_2_0_DIR)/harare_lpm.v: $(wildcard rtl/*.v rtl/*.vh) constraints/func.sdc constraints/harare_lpm.sdc \
+        tools/synth.tcl build/grade/grade.ok $(SYNTH_2_0_DIR)/settings.txt
+	$(call synth_run,rtl,$(SYNTH_2_0_DIR))
 
 # Prove a netlist equal to the RTL
 # Any netlist other than synthesis's own has scan chains: its scan outputs are left out and scan_en is held at 0.
