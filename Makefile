@@ -16,9 +16,11 @@ export BANKS DIE_STEPS THREADS FLOW_DIR NETLIST SDC LIBERTY_DIR
 OPENROAD := openroad -no_init -no_splash -exit
 PYTHON := python3
 
-# Release 1.0's sources, given back in a copy
-# rtl/, tb/ and design.json hold release 1.2. Patches in eco/release_1_0 give release 1.0's RTL, testbench and
-# design.json back in RELEASE_1_0_SRC, where design.json names the copies. Release 1.1 changed no RTL.
+# Older releases' sources, given back in copies
+# rtl/, tb/ and design.json hold release 2.0, whose testbench is release 1.2's. Patches in eco/release_1_2 give
+# release 1.2's RTL and design.json back in RELEASE_1_2_SRC, and patches in eco/release_1_0 take that copy on to
+# release 1.0 in RELEASE_1_0_SRC. Each copy's design.json names its own files. Release 1.1 changed no RTL.
+RELEASE_1_2_SRC := $(BUILD)/release_1_2
 RELEASE_1_0_SRC := $(BUILD)/release_1_0
 
 include tools/synth.mk
@@ -243,22 +245,31 @@ clean-flow:
 
 FORCE:
 
-# Copy the sources and patch them back to release 1.0
-# Synthesis of release 1.0 follows a checksum of the copied RTL, so it reruns only when that RTL changes.
-$(RELEASE_1_0_SRC)/patched: $(wildcard rtl/* tb/* eco/release_1_0/*.patch) design.json
+# Copy the sources and patch them back to release 1.2, and that copy back to release 1.0
+# Synthesis of an older release follows a checksum of its copied RTL, so it reruns only when that RTL changes.
+# Releases 1.2 and 2.0 share design.json, so release 1.0's patch applies to the working tree's.
+$(RELEASE_1_2_SRC)/patched: $(wildcard rtl/* tb/* eco/release_1_2/*.patch) design.json
+	@rm -rf $(RELEASE_1_2_SRC) && mkdir -p $(RELEASE_1_2_SRC)
+	cp -r rtl tb design.json $(RELEASE_1_2_SRC)/
+	@for patch_file in eco/release_1_2/*.patch; do echo "release 1.2: applying $$patch_file"; \
+	  patch -s -p1 -d $(RELEASE_1_2_SRC) < $$patch_file || exit 1; done
+	@touch $@
+
+$(RELEASE_1_0_SRC)/patched: $(RELEASE_1_2_SRC)/patched $(wildcard eco/release_1_0/*.patch)
 	@rm -rf $(RELEASE_1_0_SRC) && mkdir -p $(RELEASE_1_0_SRC)
-	cp -r rtl tb design.json $(RELEASE_1_0_SRC)/
+	cp -r $(RELEASE_1_2_SRC)/rtl $(RELEASE_1_2_SRC)/tb design.json $(RELEASE_1_0_SRC)/
 	@for patch_file in eco/release_1_0/*.patch; do echo "release 1.0: applying $$patch_file"; \
 	  patch -s -p1 -d $(RELEASE_1_0_SRC) < $$patch_file || exit 1; done
 	@touch $@
 
-$(RELEASE_1_0_SRC).rtl.sum: $(RELEASE_1_0_SRC)/patched
-	@sha1sum $(RELEASE_1_0_SRC)/rtl/* > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "release 1.0: RTL copy changed"; fi
+$(BUILD)/release_%.rtl.sum: $(BUILD)/release_%/patched
+	@sha1sum $(BUILD)/release_$*/rtl/* > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "release $*: RTL copy changed"; fi
 
 release-1.0-source: $(RELEASE_1_0_SRC)/patched
+release-1.2-source: $(RELEASE_1_2_SRC)/patched
 
-.PHONY: release-1.0-source
+.PHONY: release-1.0-source release-1.2-source
 
 # Continuous integration
 # The function checks of release 1.2 run beside the layout, and the early check of the placed design beside the ECOs;
@@ -502,5 +513,68 @@ eco-1.2-reserved-coupling: $(ECO_SRC)/patched
 
 # Prove release 1.2's routed netlist equal to its RTL
 eco-1.2-equiv: $(ECO_1_2_DIR)/final.odb
-	$(MAKE) equiv EQUIV_NETLIST=$(ECO_1_2_DIR)/final.v EQUIV_SYNTH=$(SYNTH_1_2_DIR) EQUIV_RTL=rtl \
+	$(MAKE) equiv EQUIV_NETLIST=$(ECO_1_2_DIR)/final.v EQUIV_SYNTH=$(SYNTH_1_2_DIR) EQUIV_RTL=$(RELEASE_1_2_SRC)/rtl \
 	  EQUIV_WORK=$(ECO_1_2_DIR)/equiv
+
+# Release 2.0: clock gating for power
+# A new layout of release 2.0's RTL with the flow's own scripts, release 1.2's floorplan among them. The stages build
+# it in FLOW_2_0_DIR, and release 1.1's clock coupling repair then runs on its final database as a stage of its own in
+# RELEASE_2_0_DIR, where the final stage fills it again. Release 2.0 keeps release 1.1's patched scripts for its views
+# and its reserved-track check.
+FLOW_2_0_DIR ?= $(BUILD)/flow_2_0
+RELEASE_2_0_DIR ?= $(BUILD)/release_2_0
+RELEASE_2_0_VIEWS_DIR ?= $(RELEASE_2_0_DIR)/views
+THREADS_2_0 ?= 8
+RELEASE_2_0_LAYOUT := FLOW_DIR=$(FLOW_2_0_DIR) NETLIST=$(SYNTH_2_0_DIR)/harare_lpm.v THREADS=$(THREADS_2_0) \
+  ECO_DIR=$(RELEASE_2_0_DIR)
+
+.PHONY: layout-2.0 place-2.0 check-floorplan-2.0 views-2.0 check-views-2.0 scan-shift-2.0 reserved-coupling-2.0
+.PHONY: equiv-2.0 abstract-pins-2.0 power-window-2.0
+
+# Place release 2.0, for the early check and the floorplan check
+place-2.0: synth-2.0
+	$(MAKE) place $(RELEASE_2_0_LAYOUT)
+
+check-floorplan-2.0: place-2.0
+	$(MAKE) check-floorplan $(RELEASE_2_0_LAYOUT)
+
+# Lay out release 2.0 and repair its clock couplings
+layout-2.0: synth-2.0
+	$(MAKE) layout $(RELEASE_2_0_LAYOUT)
+	$(MAKE) eco $(RELEASE_2_0_LAYOUT)
+
+# Hand-off views of release 2.0
+views-2.0: layout-2.0 eco-source
+	$(call write_views,$(RELEASE_2_0_DIR),$(RELEASE_2_0_VIEWS_DIR),$(ECO_FLOW))
+
+check-views-2.0:
+	$(MAKE) check-views VIEWS_DIR=$(RELEASE_2_0_VIEWS_DIR)
+
+# The abstract's pins and supply pins against release 1.2's
+abstract-pins-2.0:
+	$(PYTHON) checks/abstract_pins.py $(ECO_1_2_VIEWS_DIR)/harare_lpm.lef $(RELEASE_2_0_VIEWS_DIR)/harare_lpm.lef
+
+scan-shift-2.0:
+	$(MAKE) scan-shift SCAN_NETLIST=$(RELEASE_2_0_DIR)/final.v SCAN_CHAINS=$(RELEASE_2_0_DIR)/scan_chains.txt \
+	  SCAN_DIR=$(RELEASE_2_0_DIR)/scan
+
+reserved-coupling-2.0: eco-source
+	$(MAKE) reserved-coupling COUPLING_LAYOUT=$(RELEASE_2_0_DIR) COUPLING_DIR=$(RELEASE_2_0_DIR)/coupling \
+	  COUPLING_SCRIPT=$(ECO_FLOW)/reserved_coupling.tcl
+
+# Prove release 2.0's routed netlist equal to its RTL
+equiv-2.0:
+	$(MAKE) equiv EQUIV_NETLIST=$(RELEASE_2_0_DIR)/final.v EQUIV_SYNTH=$(SYNTH_2_0_DIR) EQUIV_RTL=rtl \
+	  EQUIV_WORK=$(RELEASE_2_0_DIR)/equiv
+
+# Hold the sign-off configuration's power window to the workload run's printed cycles
+POWER_WINDOW_LOG := build/tb/test-workload.log
+
+power-window-2.0:
+	BENCH_OUT=build/tb bash tb/run_bench.sh +test=workload
+	$(PYTHON) checks/power_window.py signoff/harare_lpm_2_0.toml $(POWER_WINDOW_LOG)
+
+power-window-bad:
+	@if $(PYTHON) checks/power_window.py tests/cases/power_window_bad.toml $(POWER_WINDOW_LOG); then \
+	  echo "power-window-bad: FAIL, the bad window passed"; exit 1; fi
+	@echo "power-window-bad: the bad window fails, as it must"

@@ -419,6 +419,7 @@ module harare_lpm #(
   ) u_rob0 (
     .clk           (clk),
     .rst           (rob_reset[0]),
+    .scan_en       (scan_en),
     .alloc_valid   (alloc_valid[0]),
     .alloc_slot    (alloc_slot[0*5 +: 5]),
     .alloc_tag     (alloc_tag[0*6 +: 6]),
@@ -437,6 +438,7 @@ module harare_lpm #(
   ) u_rob1 (
     .clk           (clk),
     .rst           (rob_reset[1]),
+    .scan_en       (scan_en),
     .alloc_valid   (alloc_valid[1]),
     .alloc_slot    (alloc_slot[1*5 +: 5]),
     .alloc_tag     (alloc_tag[1*6 +: 6]),
@@ -455,6 +457,7 @@ module harare_lpm #(
   ) u_rob2 (
     .clk           (clk),
     .rst           (rob_reset[2]),
+    .scan_en       (scan_en),
     .alloc_valid   (alloc_valid[2]),
     .alloc_slot    (alloc_slot[2*5 +: 5]),
     .alloc_tag     (alloc_tag[2*6 +: 6]),
@@ -473,6 +476,7 @@ module harare_lpm #(
   ) u_rob3 (
     .clk           (clk),
     .rst           (rob_reset[3]),
+    .scan_en       (scan_en),
     .alloc_valid   (alloc_valid[3]),
     .alloc_slot    (alloc_slot[3*5 +: 5]),
     .alloc_tag     (alloc_tag[3*6 +: 6]),

@@ -26,11 +26,23 @@ module lpm_bank #(
   output reg                      write_op
 );
 
+  // Clock the macro only in cycles with a read or a write
+  // The gate is the macro's own leaf clock driver, so its enable is the queue head's registered valid bit, the
+  // same signal that the macro samples as its enable.
+  wire sram_clk;
+
+  lpm_clock_gate u_sram_gate (
+    .clk       (clk),
+    .enable    (request_valid),
+    .scan_en   (scan_en),
+    .gated_clk (sram_clk)
+  );
+
   // Issue to the macro
   wire [38:0] sram_data;
 
   lpm_sram u_sram (
-    .clk        (clk),
+    .clk        (sram_clk),
     .enable     (request_valid),
     .write      (request_write),
     .address    (request_index),
@@ -64,9 +76,29 @@ module lpm_bank #(
     end
   end
 
-  always @(posedge clk) begin
-    access_context <= request_context;
-  end
+  // Load the context with the access
+  // Only the capture after a read takes the context, so a bank with a wide context loads it on a gated clock. The
+  // level 4 context is a slot number alone, and stays on the free-running clock.
+  generate
+    if (CONTEXT_WIDTH >= 8) begin : g_context_gate
+      wire context_clk;
+
+      lpm_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (request_valid),
+        .scan_en   (scan_en),
+        .gated_clk (context_clk)
+      );
+
+      always @(posedge context_clk) begin
+        access_context <= request_context;
+      end
+    end else begin : g_context_free
+      always @(posedge clk) begin
+        access_context <= request_context;
+      end
+    end
+  endgenerate
 
   // Gate the capture clock to cycles after a read
   wire capture_clk;

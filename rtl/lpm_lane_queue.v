@@ -9,6 +9,7 @@ module lpm_lane_queue #(
 ) (
   input  wire             clk,
   input  wire             rst,
+  input  wire             scan_en,
 
   input  wire             in_valid_a,
   input  wire [WIDTH-1:0] in_walk_a,
@@ -32,7 +33,7 @@ module lpm_lane_queue #(
   localparam SPARE = DEPTH - 1;
   localparam [COUNT_BITS-1:0] SPARE_LIMIT = SPARE[COUNT_BITS-1:0];
 
-  reg [WIDTH-1:0] spare [0:SPARE-1];
+  wire [SPARE*WIDTH-1:0] spare;
   reg [SPARE-1:0] read_select;
   reg [SPARE-1:0] write_select;
   reg [COUNT_BITS-1:0] spare_count;
@@ -50,7 +51,7 @@ module lpm_lane_queue #(
   always @(*) begin
     spare_front = {WIDTH{1'b0}};
     for (entry = 0; entry < SPARE; entry = entry + 1) begin
-      spare_front = spare_front | ({WIDTH{read_select[entry]}} & spare[entry]);
+      spare_front = spare_front | ({WIDTH{read_select[entry]}} & spare[entry*WIDTH +: WIDTH]);
     end
   end
 
@@ -102,18 +103,42 @@ module lpm_lane_queue #(
   // Write every arrival into the spare entries
   // An arrival that goes straight to the head is also written here and is
   // then skipped by advancing the read select, which keeps the late pop out
-  // of the spare entries' write enables.
-  integer slot;
+  // of the spare entries' write enables. Each entry loads on its own gated
+  // clock, split in two halves on one enable where it is wider than a gate
+  // can drive within the clock pin limit.
+  localparam GATES = WIDTH > 40 ? 2 : 1;
+  localparam LOW_WIDTH = GATES == 2 ? WIDTH / 2 : WIDTH;
 
-  always @(posedge clk) begin
-    for (slot = 0; slot < SPARE; slot = slot + 1) begin
-      if (in_first_valid && write_select[slot]) begin
-        spare[slot] <= in_first;
-      end else if (in_second_valid && write_after_one[slot]) begin
-        spare[slot] <= in_walk_b;
+  genvar slot;
+  genvar half;
+
+  generate
+    for (slot = 0; slot < SPARE; slot = slot + 1) begin : g_spare
+      wire first_load = in_first_valid & write_select[slot];
+      wire load = first_load | (in_second_valid & write_after_one[slot]);
+      wire [WIDTH-1:0] arrival = first_load ? in_first : in_walk_b;
+
+      for (half = 0; half < GATES; half = half + 1) begin : g_half
+        localparam LOW = half * LOW_WIDTH;
+        localparam BITS = half == 0 ? LOW_WIDTH : WIDTH - LOW_WIDTH;
+        wire entry_clk;
+        reg [BITS-1:0] stored;
+
+        lpm_clock_gate u_gate (
+          .clk       (clk),
+          .enable    (load),
+          .scan_en   (scan_en),
+          .gated_clk (entry_clk)
+        );
+
+        always @(posedge entry_clk) begin
+          stored <= arrival[LOW +: BITS];
+        end
+
+        assign spare[slot*WIDTH + LOW +: BITS] = stored;
       end
     end
-  end
+  endgenerate
 
   // Advance selects and count
   always @(posedge clk) begin

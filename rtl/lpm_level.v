@@ -70,6 +70,7 @@ module lpm_level #(
       ) u_lane (
         .clk          (clk),
         .rst          (rst),
+        .scan_en      (scan_en),
         .in_valid_a   (in_valid_a[lane]),
         .in_walk_a    (in_walk_a[lane*WALK_WIDTH +: STORED_WIDTH]),
         .in_valid_b   (in_valid_b[lane]),
@@ -242,7 +243,7 @@ module lpm_level #(
   localparam BYPASS_STAGE = 4 * BYPASS_WIDTH;
 
   reg [3*4-1:0] bypass_valid;
-  reg [3*BYPASS_STAGE-1:0] bypass_result;
+  wire [3*BYPASS_STAGE-1:0] bypass_result;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -252,9 +253,33 @@ module lpm_level #(
     end
   end
 
-  always @(posedge clk) begin
-    bypass_result <= {bypass_result[2*BYPASS_STAGE-1:0], lane_result};
-  end
+  // Load each stage of a lane only with an ended walk in it
+  wire [3*4-1:0] bypass_load = {bypass_valid[2*4-1:0], bypass_issue};
+  wire [3*BYPASS_STAGE-1:0] bypass_next = {bypass_result[2*BYPASS_STAGE-1:0], lane_result};
+  genvar stage;
+
+  generate
+    for (stage = 0; stage < 3; stage = stage + 1) begin : g_bypass_stage
+      for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
+        localparam LOW = stage * BYPASS_STAGE + lane * BYPASS_WIDTH;
+        wire stage_clk;
+        reg [BYPASS_WIDTH-1:0] stored;
+
+        lpm_clock_gate u_gate (
+          .clk       (clk),
+          .enable    (bypass_load[stage*4 + lane]),
+          .scan_en   (scan_en),
+          .gated_clk (stage_clk)
+        );
+
+        always @(posedge stage_clk) begin
+          stored <= bypass_next[LOW +: BYPASS_WIDTH];
+        end
+
+        assign bypass_result[LOW +: BYPASS_WIDTH] = stored;
+      end
+    end
+  endgenerate
 
   // Restore the ended bit for the crossbar
   wire [4*24-1:0] bypass_walk;

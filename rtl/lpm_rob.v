@@ -5,6 +5,7 @@ module lpm_rob #(
 ) (
   input  wire             clk,
   input  wire             rst,
+  input  wire             scan_en,
 
   input  wire             alloc_valid,
   input  wire [4:0]       alloc_slot,
@@ -26,8 +27,8 @@ module lpm_rob #(
   `include "lpm_walk.vh"
 
   reg [5:0] tag [0:31];
-  reg [15:0] next_hop [0:31];
-  reg [1:0] status [0:31];
+  wire [32*16-1:0] next_hop;
+  wire [32*2-1:0] status;
   reg [31:0] written;
   reg [4:0] head;
   reg [5:0] allocated;
@@ -43,23 +44,42 @@ module lpm_rob #(
   end
 
   // Store the level-4 results
-  integer slot;
+  // Each slot's next hop and status load on a gated clock, since a slot is written once a lookup.
+  genvar slot;
 
-  always @(posedge clk) begin
-    for (slot = 0; slot < 32; slot = slot + 1) begin
-      if (write_valid_a && slot_a == slot[4:0]) begin
-        next_hop[slot] <= write_walk_a[WALK_NEXT_HOP +: WALK_NEXT_HOP_BITS];
-        status[slot] <= write_walk_a[WALK_STATUS +: WALK_STATUS_BITS];
-      end else if (write_valid_b && slot_b == slot[4:0]) begin
-        next_hop[slot] <= write_walk_b[WALK_NEXT_HOP +: WALK_NEXT_HOP_BITS];
-        status[slot] <= write_walk_b[WALK_STATUS +: WALK_STATUS_BITS];
+  generate
+    for (slot = 0; slot < 32; slot = slot + 1) begin : g_slot
+      wire write_a = write_valid_a && slot_a == slot;
+      wire write_b = write_valid_b && slot_b == slot;
+      wire slot_clk;
+      reg [15:0] slot_next_hop;
+      reg [1:0] slot_status;
+
+      lpm_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (write_a | write_b),
+        .scan_en   (scan_en),
+        .gated_clk (slot_clk)
+      );
+
+      always @(posedge slot_clk) begin
+        if (write_a) begin
+          slot_next_hop <= write_walk_a[WALK_NEXT_HOP +: WALK_NEXT_HOP_BITS];
+          slot_status <= write_walk_a[WALK_STATUS +: WALK_STATUS_BITS];
+        end else begin
+          slot_next_hop <= write_walk_b[WALK_NEXT_HOP +: WALK_NEXT_HOP_BITS];
+          slot_status <= write_walk_b[WALK_STATUS +: WALK_STATUS_BITS];
+        end
       end
+
+      assign next_hop[slot*16 +: 16] = slot_next_hop;
+      assign status[slot*2 +: 2] = slot_status;
     end
-  end
+  endgenerate
 
   // Retire the head in order
   wire retire = written[head];
-  wire [1:0] head_status = status[head];
+  wire [1:0] head_status = status[head*2 +: 2];
 
   always @(posedge clk) begin
     if (rst) begin
@@ -71,7 +91,7 @@ module lpm_rob #(
       res_valid <= retire;
       if (retire) begin
         res_tag <= tag[head];
-        res_next_hop <= head_status == STATUS_HIT ? next_hop[head] : 16'd0;
+        res_next_hop <= head_status == STATUS_HIT ? next_hop[head*16 +: 16] : 16'd0;
         res_status <= head_status;
       end
     end

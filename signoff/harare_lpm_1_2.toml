@@ -1,5 +1,5 @@
 include = "signoff/harare_lpm.limits.toml"
-design = "design.json"
+design = "build/release_1_2/design.json"
 
 [vars]
 layout = "build/eco_1_2"
