@@ -101,13 +101,15 @@ SYNC_DELAY_SIM = poppy sim -f $(1) --top sync_delay_tb --timescale 1ns/1ps --see
 
 .PHONY: sync-delay sync-delay-bad
 
-# List the RTL, the SRAM model, the kit's clock gate model and the bench
-$(SYNC_DELAY_DIR)/files.f: design.json checks/sync_delay_tb.sv FORCE
+# List a release's RTL and testbench, the SRAM model, the kit's clock gate model and the bench
+SYNC_DELAY_DESIGN ?= design.json
+
+$(SYNC_DELAY_DIR)/files.f: $(SYNC_DELAY_DESIGN) checks/sync_delay_tb.sv FORCE
 	@mkdir -p $(@D)
-	@{ echo "-Irtl"; echo "-Itb"; \
-	  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'; \
-	  echo "models/fakeram7_2048x39.v"; echo "-v $(KIT_CELL_MODELS)"; \
-	  echo "tb/lpm_ref_model.sv"; echo "tb/harare_lpm_tb.sv"; echo "checks/sync_delay_tb.sv"; } > $@
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); bench = design["bench"]; \
+	    print("\n".join(["-I" + folder for folder in design["inc"] + bench["inc"]] + design["files"] \
+	      + ["models/fakeram7_2048x39.v", "-v $(KIT_CELL_MODELS)"] + bench["files"] + ["checks/sync_delay_tb.sv"]))' \
+	    $(SYNC_DELAY_DESIGN) > $@
 
 # Run the reset and crossing runs with every synchroniser a cycle slow
 sync-delay: $(SYNC_DELAY_DIR)/files.f
