@@ -238,6 +238,10 @@ test-checks:
 	@echo "test-checks: layout changes, a cell moved and another replaced"
 	@if $(PYTHON) checks/def_changes.py tests/cases/clock_trunk_bad.def tests/cases/def_changes_moved.def; then \
 	  echo "test-checks: FAIL, the bad case passed"; exit 1; fi
+	@echo "test-checks: abstract pins, a pin moved, a supply shape gone and a pin renamed"
+	$(PYTHON) checks/abstract_pins.py tests/cases/abstract_pins_clean.lef tests/cases/abstract_pins_clean.lef
+	@if $(PYTHON) checks/abstract_pins.py tests/cases/abstract_pins_clean.lef tests/cases/abstract_pins_bad.lef; then \
+	  echo "test-checks: FAIL, the bad case passed"; exit 1; fi
 	@echo "test-checks: PASS, every check fails on its bad input"
 
 clean-flow:
@@ -272,59 +276,81 @@ release-1.2-source: $(RELEASE_1_2_SRC)/patched
 .PHONY: release-1.0-source release-1.2-source
 
 # Continuous integration
-# The function checks of release 1.2 run beside the layout, and the early check of the placed design beside the ECOs;
-# every step runs, and the summary counts the failures.
-# The release 1.1 ECO runs on the release 1.0 layout and the release 1.2 ECO on its result.
+# The function checks of release 2.0 run beside its layout, and the early check of the placed design beside the
+# clock coupling stage; every step runs, and the summary counts the failures. Releases 1.0 to 1.2 are left to their
+# own sign-off targets.
 CI_DIR := $(BUILD)/ci
 SIGNOFF := signoff run signoff/harare_lpm.toml
 # Parallel checks in a whole sign-off run (50 min at 8 on 15 cores in run r15)
 SIGNOFF_JOBS ?= 8
 # The release bars: nothing may stand open in the pending list
 SIGNOFF_FLAGS ?= --release
+SIGNOFF_2_0 := signoff run signoff/harare_lpm_2_0.toml
+SIGNOFF_2_0_SEED ?= 4
+RELEASE_2_0_SCAN := SCAN_NETLIST=$(RELEASE_2_0_DIR)/final.v SCAN_CHAINS=$(RELEASE_2_0_DIR)/scan_chains.txt \
+  SCAN_DIR=$(RELEASE_2_0_DIR)/scan
 
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
 	$(MAKE) -j3 grade
-	@( signoff run signoff/harare_lpm_1_2.toml --only lock,design,bench,coverage,mutants -j 6 \
+	@( $(SIGNOFF_2_0) --only lock,design,bench,coverage,mutants -j 6 --seed $(SIGNOFF_2_0_SEED) \
 	   --out $(CI_DIR)/function > $(CI_DIR)/function.log 2>&1; echo $$? > $(CI_DIR)/function.rc ) &
 	@bash checks/ci_steps.sh \
-	  "layout:$(MAKE) layout" \
-	  "early:( $(SIGNOFF) --early $(FLOW_DIR)/placed.def --out $(CI_DIR)/early > $(CI_DIR)/early.log 2>&1; \
+	  "layout:$(MAKE) synth-2.0 && $(MAKE) layout $(RELEASE_2_0_LAYOUT)" \
+	  "early:( $(SIGNOFF_2_0) --early $(FLOW_2_0_DIR)/placed.def --out $(CI_DIR)/early > $(CI_DIR)/early.log 2>&1; \
 	    echo \$$? > $(CI_DIR)/early.rc ) &" \
-	  "floorplan:$(MAKE) check-floorplan" \
-	  "layout-reports:$(MAKE) check-layout" \
-	  "route-gate:$(PYTHON) checks/route_gate.py $(FLOW_DIR)/reports/final.rpt signoff/pending" \
-	  "eco:$(MAKE) eco" \
-	  "eco-route-gate:$(PYTHON) checks/route_gate.py $(ECO_DIR)/reports/final.rpt signoff/pending" \
-	  "eco-1.2:$(MAKE) eco-1.2" \
-	  "eco-1.2-route-gate:$(PYTHON) checks/route_gate.py $(ECO_1_2_DIR)/reports/final.rpt signoff/pending" \
-	  "checks-fail-on-bad-input:$(MAKE) test-checks grade-check four-state-bad scan-shift-bad sync-delay-bad && ! $(PYTHON) checks/route_gate.py tests/cases/route_gate_bad.rpt signoff/pending" \
+	  "floorplan:$(MAKE) check-floorplan $(RELEASE_2_0_LAYOUT)" \
+	  "route-gate:$(PYTHON) checks/route_gate.py $(FLOW_2_0_DIR)/reports/final.rpt signoff/pending" \
+	  "clock-coupling:$(MAKE) eco $(RELEASE_2_0_LAYOUT)" \
+	  "clock-coupling-route-gate:$(PYTHON) checks/route_gate.py $(RELEASE_2_0_DIR)/reports/final.rpt signoff/pending" \
+	  "checks-fail-on-bad-input:$(MAKE) test-checks grade-check four-state-bad sync-delay-bad activity-bad gating-bad power-window-bad && $(MAKE) scan-shift-bad $(RELEASE_2_0_SCAN) && ! $(PYTHON) checks/route_gate.py tests/cases/route_gate_bad.rpt signoff/pending" \
 	  "four-state:$(MAKE) four-state" \
 	  "sync-delay:$(MAKE) sync-delay" \
-	  "scan-shift:$(MAKE) eco-1.2-scan-shift" \
-	  "equivalence:$(MAKE) synth-1.2 eco-1.2-equiv" \
+	  "gating:$(MAKE) gating" \
+	  "activity:$(MAKE) activity" \
+	  "power-window:$(MAKE) power-window-2.0" \
+	  "scan-shift:$(MAKE) scan-shift-2.0" \
+	  "equivalence:$(MAKE) equiv-2.0" \
 	  "early-result:while [ ! -f $(CI_DIR)/early.rc ]; do sleep 10; done; tail -n 30 $(CI_DIR)/early.log; exit \$$(cat $(CI_DIR)/early.rc)" \
 	  "function:while [ ! -f $(CI_DIR)/function.rc ]; do sleep 20; done; tail -n 30 $(CI_DIR)/function.log; exit \$$(cat $(CI_DIR)/function.rc)"
 
-# Rebuild release 1.0 from a clean checkout, apply the release 1.1 and 1.2 ECOs and run the whole sign-off of 1.2
-# Each release's sign-off draws its own mutants and DRC windows: release 1.0 took the first draw, release 1.1
-# seed 2 and release 1.2 seed 3.
+# Build release 2.0, its views and release 1.2's for the comparison, run the project's scripts, and run the whole
+# sign-off of release 2.0
+# Each release's sign-off draws its own mutants and DRC windows: release 1.0 took the first draw, release 1.1 seed
+# 2, release 1.2 seed 3 and release 2.0 seed 4. Releases 1.0 to 1.2 are rebuilt too, since release 2.0 keeps
+# release 1.2's outline and pins, and their final DEFs are held to their recorded hashes.
+signoff: layout-2.0 views-2.0 release-1.2-layout
+	$(MAKE) check-floorplan-2.0 four-state sync-delay gating activity power-window-2.0 scan-shift-2.0 \
+	  reserved-coupling-2.0 check-views-2.0 abstract-pins-2.0 release-hashes
+	$(SIGNOFF_2_0) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --seed $(SIGNOFF_2_0_SEED)
+
+# Record release 2.0's main figures in runs/signoff.csv, for the release run to compare with
+# A release run can't record, so this runs first on the same build, with the checks that give the figures.
+SIGNOFF_RECORD_CHECKS := bench,size,frozen,placement,routing,power,slack,exceptions,constrained,goals,record
+
+signoff-record: layout-2.0 release-1.2-layout
+	$(SIGNOFF_2_0) -j $(SIGNOFF_JOBS) --seed $(SIGNOFF_2_0_SEED) --record --only $(SIGNOFF_RECORD_CHECKS)
+
+# Rebuild releases 1.0 to 1.2 and their views, and hold their final DEFs to the recorded hashes
+release-1.2-layout: layout eco eco-1.2 eco-1.2-views
+
+release-hashes: release-1.2-layout
+	sha1sum -c eco/release_def_hashes.sha1
+
+# Rebuild release 1.0, apply the release 1.1 and 1.2 ECOs and run the whole sign-off of 1.2
 SIGNOFF_ECO := signoff run signoff/harare_lpm_eco.toml
 SIGNOFF_ECO_SEED ?= 2
 SIGNOFF_1_2 := signoff run signoff/harare_lpm_1_2.toml
 SIGNOFF_1_2_SEED ?= 3
 RELEASE_1_0_DESIGN := FOUR_STATE_DESIGN=$(RELEASE_1_0_SRC)/design.json
+RELEASE_1_2_DESIGN := FOUR_STATE_DESIGN=$(RELEASE_1_2_SRC)/design.json SYNC_DELAY_DESIGN=$(RELEASE_1_2_SRC)/design.json
 
-signoff: layout eco eco-1.2 eco-1.2-views eco-source synth-1.2
+signoff-1.2: release-1.2-layout eco-source synth-1.2 release-1.2-source
 	$(MAKE) check-floorplan check-layout four-state sync-delay eco-1.2-scan-shift eco-1.2-reserved-coupling \
-	  eco-1.2-check-views
+	  eco-1.2-check-views $(RELEASE_1_2_DESIGN)
 	$(SIGNOFF_1_2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --seed $(SIGNOFF_1_2_SEED)
 
-# Record release 1.2's main figures in runs/signoff.csv, for the release run to compare with
-# A release run can't record, so this runs first on the same build, with the checks that give the figures.
-SIGNOFF_RECORD_CHECKS := bench,size,frozen,placement,routing,power,slack,exceptions,constrained,goals,record
-
-signoff-record: layout eco eco-1.2 synth-1.2
+signoff-record-1.2: layout eco eco-1.2 synth-1.2 release-1.2-source
 	$(SIGNOFF_1_2) -j $(SIGNOFF_JOBS) --seed $(SIGNOFF_1_2_SEED) --record --only $(SIGNOFF_RECORD_CHECKS)
 
 # Rebuild release 1.0, apply the release 1.1 ECO and run the whole sign-off of 1.1
@@ -338,7 +364,7 @@ signoff-1.0: layout views release-1.0-source
 	$(MAKE) check-floorplan check-layout four-state scan-shift reserved-coupling $(RELEASE_1_0_DESIGN)
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-.PHONY: ci signoff signoff-record signoff-1.1 signoff-1.0
+.PHONY: ci signoff signoff-record signoff-1.2 signoff-record-1.2 signoff-1.1 signoff-1.0 release-1.2-layout release-hashes
 
 # Timing with the top level's wires on the reserved tracks
 # The recipe reads the final stage of COUPLING_LAYOUT as it stands and never rebuilds it, and prints the figures
@@ -529,7 +555,7 @@ RELEASE_2_0_LAYOUT := FLOW_DIR=$(FLOW_2_0_DIR) NETLIST=$(SYNTH_2_0_DIR)/harare_l
   ECO_DIR=$(RELEASE_2_0_DIR)
 
 .PHONY: layout-2.0 place-2.0 check-floorplan-2.0 views-2.0 check-views-2.0 scan-shift-2.0 reserved-coupling-2.0
-.PHONY: equiv-2.0 abstract-pins-2.0 power-window-2.0
+.PHONY: equiv-2.0 abstract-pins-2.0 power-window-2.0 power-window-bad
 
 # Place release 2.0, for the early check and the floorplan check
 place-2.0: synth-2.0
@@ -570,11 +596,13 @@ equiv-2.0:
 # Hold the sign-off configuration's power window to the workload run's printed cycles
 POWER_WINDOW_LOG := build/tb/test-workload.log
 
-power-window-2.0:
+$(POWER_WINDOW_LOG): $(wildcard rtl/* tb/*) design.json
 	BENCH_OUT=build/tb bash tb/run_bench.sh +test=workload
+
+power-window-2.0: $(POWER_WINDOW_LOG)
 	$(PYTHON) checks/power_window.py signoff/harare_lpm_2_0.toml $(POWER_WINDOW_LOG)
 
-power-window-bad:
+power-window-bad: $(POWER_WINDOW_LOG)
 	@if $(PYTHON) checks/power_window.py tests/cases/power_window_bad.toml $(POWER_WINDOW_LOG); then \
 	  echo "power-window-bad: FAIL, the bad window passed"; exit 1; fi
 	@echo "power-window-bad: the bad window fails, as it must"

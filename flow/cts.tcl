@@ -48,17 +48,32 @@ set_wire_rc -clock -layers [split $trunk_layers -]
 set_layer_rc -layer M7 -capacitance $m7_capacitance
 
 # Take the SRAM clock pins off the tree
-# The tree builder would put the macros on a tree of their own, early against the registers.
+# The tree builder would put the macros on a tree of their own, early against the registers. Where a clock gate
+# drives the macro, the gate's clock pin comes off instead, and the gate becomes the macro's leaf driver, resized
+# to drive the macro pin within the clock pin limit.
 set sram_pins {}
+set sram_gates [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {
     continue
   }
   set iterm [$inst findITerm $sram_clock_pin]
   lappend sram_pins $iterm
-  $iterm disconnect
+  set gate ""
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+    }
+  }
+  if {$gate eq ""} {
+    $iterm disconnect
+    continue
+  }
+  dict set sram_gates $iterm $gate
+  [$gate findITerm CLK] disconnect
+  $gate swapMaster [$db findMaster $sram_clock_gate]
 }
-puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree"
+puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree, [dict size $sram_gates] of them behind clock gates"
 
 # Build the trees
 # The router's own tree options, such as its skew bound, come from the make include.
@@ -171,15 +186,48 @@ foreach group $groups {
     }
   }
 
+  # Give a chain of clock gates a second repeater, and start it a level higher to make up for it
+  # A gate's clock pin loads the riser five times as much as a buffer's, which at half the riser's length
+  # missed the 45 ps clock pin limit by 15 ps with the reserved tracks empty. The repeaters are the largest
+  # buffers, whose input is no larger than the mouth's, and the upper one is nearer the gates, which load it most.
+  set gated [dict exists $sram_gates [lindex $members 0]]
+  if {$gated} {
+    foreach iterm [$feed_net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp $buffer_pattern [[[$iterm getInst] getMaster] getName]]} {
+        set feed_net [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+  }
+
   # Lay the chain from the mouth to the outer end
   set net [add_clock_buffer sram_clock_mouth_$index $x $mouth_y $feed_net]
-  set net [add_clock_buffer sram_clock_repeater_$index $x [expr {($mouth_y + $y) / 2}] $net]
+  if {$gated} {
+    set net [add_clock_buffer sram_clock_repeater_$index $x [expr {$mouth_y + 2 * ($y - $mouth_y) / 5}] $net \
+      $sram_gate_repeater]
+    set net [add_clock_buffer sram_clock_repeater_${index}_upper $x [expr {$mouth_y + 3 * ($y - $mouth_y) / 4}] $net \
+      $sram_gate_repeater]
+  } else {
+    set net [add_clock_buffer sram_clock_repeater_$index $x [expr {($mouth_y + $y) / 2}] $net]
+  }
   set member_index 0
   foreach iterm $members {
     lassign [centre [$iterm getBBox]] pin_x pin_y
-    set driver_net [add_clock_buffer sram_clock_driver_${index}_$member_index [expr {($pin_x + $x) / 2}] $pin_y \
-      $net $sram_clock_driver]
-    $iterm connect $driver_net
+    if {[dict exists $sram_gates $iterm]} {
+      # Put the gate against the macro's halo beside its clock pin
+      # The gate drives the 25 fF pin at about 44 ps against the 45 ps limit, so every um of wire counts.
+      set gate [dict get $sram_gates $iterm]
+      set width [[$gate getMaster] getWidth]
+      set halo [expr {round($macro_halo_x * $dbu)}]
+      $gate setLocation [expr {$x > $pin_x ? $pin_x + $halo : $pin_x - $halo - $width}] \
+        [expr {max([$core yMin], min($pin_y - [[$gate getMaster] getHeight] / 2, [$core yMax] - [[$gate getMaster] getHeight]))}]
+      $gate setPlacementStatus PLACED
+      [$gate findITerm CLK] connect $net
+      lappend sram_drivers $gate [[$gate findITerm GCLK] getNet]
+    } else {
+      set driver_net [add_clock_buffer sram_clock_driver_${index}_$member_index [expr {($pin_x + $x) / 2}] $pin_y \
+        $net $sram_clock_driver]
+      $iterm connect $driver_net
+    }
     incr member_index
   }
   puts [format "cts: SRAM clock chain %d at x = %.1f um for %d macros, fed from %s" $index \

@@ -175,6 +175,9 @@ set trunk_ndr_layer M6
 set sram_clock_pin clk
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_driver BUFx16f_ASAP7_75t_L
+# An SRAM's own clock gate drives its 25 fF clock pin within 45 ps at SS only in the largest LVT size.
+set sram_clock_gate ICGx8DC_ASAP7_75t_L
+set sram_gate_repeater BUFx24_ASAP7_75t_L
 set sram_pin_cluster 30.0
 set register_clock_pattern {^(SDF|DFF|DHL|DLL|ICG)}
 set hold_margin 15
