@@ -11,7 +11,9 @@ SDC ?= constraints/func.sdc
 LIBERTY_DIR ?= $(BUILD)/grade/lib
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-export BANKS DIE_STEPS THREADS FLOW_DIR NETLIST SDC LIBERTY_DIR
+# A file of pins to copy in place of the floorplan's own pin placement
+PIN_FILE ?=
+export BANKS DIE_STEPS THREADS FLOW_DIR NETLIST SDC LIBERTY_DIR PIN_FILE
 
 OPENROAD := openroad -no_init -no_splash -exit
 PYTHON := python3
@@ -52,7 +54,7 @@ gds: $(FLOW_DIR)/final.gds
 # Each stage reruns only when the checksums of its inputs change, the previous stage's included.
 FLOW_COMMON := flow/settings.tcl flow/open.tcl tools/pnr.mk
 $(FLOW_DIR)/floorplan.sum: flow/floorplan.tcl flow/reserved_tracks.tcl $(FLOW_COMMON) $(NETLIST) \
-  $(wildcard constraints/*.sdc) FORCE | grade
+  $(wildcard constraints/*.sdc) $(PIN_FILE) FORCE | grade
 $(FLOW_DIR)/pdn.sum: flow/pdn.tcl $(FLOW_COMMON) $(FLOW_DIR)/floorplan.sum FORCE
 $(FLOW_DIR)/taps.sum: flow/taps.tcl $(FLOW_COMMON) $(FLOW_DIR)/pdn.sum FORCE
 $(FLOW_DIR)/scan_swap.sum: flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_DIR)/taps.sum FORCE
@@ -185,8 +187,8 @@ test-views-checks:
 
 .PHONY: views
 
-# Picture for the README, a reduced copy of the release 1.2 layout's picture
-readme-picture: $(BUILD)/eco_1_2/final.png
+# Picture for the README, a reduced copy of the release 2.0 layout's picture
+readme-picture: $(BUILD)/release_2_0/final.png
 	convert $< -resize 640x -colors 256 doc/layout.png
 
 .PHONY: readme-picture
@@ -422,6 +424,26 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/final.sum | $(ECO_DIR)/coupling_eco.odb
 	$(call pnr_run_in,$(ECO_DIR),final,flow/final.tcl)
 	@cat $(ECO_DIR)/reports/final.rpt
 
+# Release 2.0 runs the flow's reserved-track repair again after the clock repair, with the clock couplings counted
+# twice for setup, since the clock repair moves the tree's arrivals and repairs no data path.
+ifeq ($(ECO_SETUP_REPAIR),1)
+$(ECO_DIR)/setup_eco.sum: flow/coupling_eco.tcl flow/reserved_wires.tcl flow/fold_couplings.py $(ECO_HOOKS) $(FLOW_COMMON) \
+  $(ECO_DIR)/coupling_eco.sum FORCE
+$(ECO_DIR)/final.sum: $(ECO_DIR)/setup_eco.sum
+
+$(ECO_DIR)/coupling_eco.odb: export CLOCK_ECO_KEEP_TRUNK := 1
+$(ECO_DIR)/setup_eco.odb: export COUPLING_ECO_FROM := coupling_eco
+$(ECO_DIR)/setup_eco.odb: export COUPLING_ECO_TO := setup_eco
+$(ECO_DIR)/setup_eco.odb: export COUPLING_ECO_CLOCK_SCALE := 2
+$(ECO_DIR)/setup_eco.odb: export COUPLING_ECO_SPLIT_CLOCKS := 1
+$(ECO_DIR)/setup_eco.odb: $(ECO_DIR)/setup_eco.sum | $(ECO_DIR)/coupling_eco.odb
+	$(call pnr_run_in,$(ECO_DIR),setup_eco,flow/coupling_eco.tcl)
+	@cat $(ECO_DIR)/reports/coupling_eco.rpt
+
+$(ECO_DIR)/final.odb: export FINAL_FROM := setup_eco
+$(ECO_DIR)/final.odb: | $(ECO_DIR)/setup_eco.odb
+endif
+
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.py
 	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(ECO_DIR)/final.def -rd gds_file=$@ \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lef_files=$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
@@ -543,16 +565,23 @@ eco-1.2-equiv: $(ECO_1_2_DIR)/final.odb
 	  EQUIV_WORK=$(ECO_1_2_DIR)/equiv
 
 # Release 2.0: clock gating for power
+# Release 2.0's floorplan copies release 1.2's pins, listed from its final DEF.
+release-1.2-pins: $(ECO_1_2_DIR)/final.odb
+	$(PYTHON) flow/pins_from_def.py $(ECO_1_2_DIR)/final.def flow/release_1_2_pins.txt --release 1.2
+
+.PHONY: release-1.2-pins
+
 # A new layout of release 2.0's RTL with the flow's own scripts, release 1.2's floorplan among them. The stages build
 # it in FLOW_2_0_DIR, and release 1.1's clock coupling repair then runs on its final database as a stage of its own in
-# RELEASE_2_0_DIR, where the final stage fills it again. Release 2.0 keeps release 1.1's patched scripts for its views
+# RELEASE_2_0_DIR, followed by the reserved-track repair with the clock couplings counted twice, and the final stage
+# fills it again. Release 2.0 keeps release 1.1's patched scripts for its views
 # and its reserved-track check.
 FLOW_2_0_DIR ?= $(BUILD)/flow_2_0
 RELEASE_2_0_DIR ?= $(BUILD)/release_2_0
 RELEASE_2_0_VIEWS_DIR ?= $(RELEASE_2_0_DIR)/views
 THREADS_2_0 ?= 8
 RELEASE_2_0_LAYOUT := FLOW_DIR=$(FLOW_2_0_DIR) NETLIST=$(SYNTH_2_0_DIR)/harare_lpm.v THREADS=$(THREADS_2_0) \
-  ECO_DIR=$(RELEASE_2_0_DIR)
+  ECO_DIR=$(RELEASE_2_0_DIR) ECO_SETUP_REPAIR=1 PIN_FILE=flow/release_1_2_pins.txt
 
 .PHONY: layout-2.0 place-2.0 check-floorplan-2.0 views-2.0 check-views-2.0 scan-shift-2.0 reserved-coupling-2.0
 .PHONY: equiv-2.0 abstract-pins-2.0 power-window-2.0 power-window-bad

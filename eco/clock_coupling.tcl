@@ -25,6 +25,7 @@ set filled_aim 0.98
 # M7 and no larger driver go below M7, where M5 costs about half as much again in resistance but has no coupling
 # to the top.
 set riser_length 70.0
+set keep_trunk_layers [setting_from_env CLOCK_ECO_KEEP_TRUNK 0]
 set lower_length 20.0
 set riser_buffer BUFx16f_ASAP7_75t_L
 set gate_family {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
@@ -138,6 +139,19 @@ proc filled_extractions {round} {
   file rename -force $crossed [dict get $cases x2c]
   file delete $filled
   return $cases
+}
+
+# Tell a trunk net, one whose loads are all tree buffers
+proc trunk_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {![regexp $::buffer_pattern [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Find the limit of a pin on a clock net
@@ -424,17 +438,19 @@ proc mend_clock_nets {over} {
 
     # Take the net below M7 unless it is a riser whose loads all break the aim
     # A buffer that takes only some of the loads would put them a stage behind the others, and the port and SRAM
-    # branches of the tree have no latency to spare.
+    # branches of the tree have no latency to spare. Where asked, as in release 2.0, a trunk net whose loads all
+    # break the aim gets its buffer however short its M7, which keeps it on the trunk layers.
     set load_count [expr {[llength [$net getITerms]] - 1}]
     set load_over [llength [lsearch -all -exact -index 2 $pins 0]]
-    if {$m7 >= $::lower_length && ($m7 < $::riser_length || $load_over < $load_count)} {
+    set keep_trunk [expr {$::keep_trunk_layers && $load_over == $load_count && [trunk_net $net]}]
+    if {!$keep_trunk && $m7 >= $::lower_length && ($m7 < $::riser_length || $load_over < $load_count)} {
       $net setDoNotTouch 0
       eco_keep_layers [get_nets $net_name] $clock_bottom [$below getName]
       odb::dbWire_destroy [$net getWire]
       lappend changes [format "%s: below %s (M7 %.1f um)" $net_name $::reserved_layer $m7]
       continue
     }
-    if {$m7 < $::riser_length} {
+    if {!$keep_trunk && $m7 < $::riser_length} {
       lappend changes [format "%s: no lever (M7 %.1f um, driver %s at its largest)" $net_name $m7 \
         [[$driver_inst getMaster] getName]]
       continue

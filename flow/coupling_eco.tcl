@@ -12,7 +12,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] open.tcl]
 
 set top_net_name top_reserved_m7
-set eco_dir $flow_dir/coupling_eco
+set eco_dir $flow_dir/[setting_from_env COUPLING_ECO_TO coupling_eco]
 set eco_rounds [setting_from_env ECO_ROUNDS 4]
 set stuck_clock_nets {}
 set eco_hold_margin 5
@@ -32,7 +32,14 @@ if {$eco_hook eq ""} {
 }
 source $eco_hook
 
-open_stage routed {ss ff}
+# Release 2.0 runs this stage again after the clock repair, with the clock couplings counted twice for setup
+set from_stage [setting_from_env COUPLING_ECO_FROM routed]
+set to_stage [setting_from_env COUPLING_ECO_TO coupling_eco]
+set clock_coupling_scale [setting_from_env COUPLING_ECO_CLOCK_SCALE 1]
+# The run after the clock repair also splits clock wires over the 70 ps limit whose driver is the largest, since that
+# repair can leave a riser below M7 with no lever left.
+set split_clock_wires [setting_from_env COUPLING_ECO_SPLIT_CLOCKS 0]
+open_stage $from_stage {ss ff}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_routing_layers -signal $signal_layers -clock $trunk_layers
@@ -59,7 +66,7 @@ proc filled_extractions {round} {
   }
   close $out
   set folded {}
-  foreach {name scale clock_scale} {x2 2 1 x1 1 1} {
+  foreach {name scale clock_scale} [list x2 2 $::clock_coupling_scale x1 1 1] {
     set target $::eco_dir/filled_${round}_$name.spef
     puts [exec python3 [file join $::flow_script_dir fold_couplings.py] $filled $target \
       --prefix ${::top_net_name}_ --scale $scale --clock-scale $clock_scale --clock-nets $clock_file]
@@ -218,7 +225,7 @@ proc split_long_wires {} {
   set split {}
   dict for {net_name pin_names} $loads {
     set net [$::block findNet $net_name]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    if {$net eq "NULL" || ([$net getSigType] eq "CLOCK" && !$::split_clock_wires)} {
       continue
     }
     set driver ""
@@ -239,7 +246,33 @@ proc split_long_wires {} {
     }
     set x [expr {(($x + ([$driver xMin] + [$driver xMax]) / 2.0) / 2.0) / $dbu}]
     set y [expr {(($y + ([$driver yMin] + [$driver yMax]) / 2.0) / 2.0) / $dbu}]
-    insert_buffer -buffer_cell $::split_buffer -load_pins [get_pins $pin_names] -location [list $x $y] -buffer_name split
+    if {[$net getSigType] ne "CLOCK"} {
+      insert_buffer -buffer_cell $::split_buffer -load_pins [get_pins $pin_names] -location [list $x $y] -buffer_name split
+      lappend split $net_name
+      continue
+    }
+    # Lift the hold on held loads, such as the SRAM chains' mouths, while their input is rewired
+    set held {}
+    foreach pin_name $pin_names {
+      set load [$::block findInst [get_name [get_cells -of_objects [get_pins $pin_name]]]]
+      if {[$load isDoNotTouch]} {
+        $load setDoNotTouch 0
+        lappend held $load
+      }
+    }
+    set buffer [insert_buffer -buffer_cell $::clock_split_buffer -load_pins [get_pins $pin_names] -location [list $x $y] \
+      -buffer_name clock_split]
+    foreach load $held {
+      $load setDoNotTouch 1
+    }
+    if {[catch {get_name $buffer} buffer_name]} {
+      set buffer_name [$buffer getName]
+    }
+    foreach iterm [[$::block findInst $buffer_name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getNet] setSigType CLOCK
+      }
+    }
     lappend split $net_name
   }
   return $split
@@ -389,4 +422,4 @@ foreach file [glob -nocomplain $eco_dir/filled_*.spef $eco_dir/empty_*.spef] {
 }
 
 connect_supplies
-save_stage coupling_eco
+save_stage $to_stage

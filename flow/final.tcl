@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] open.tcl]
 
-open_stage coupling_eco {ss ff}
+open_stage [setting_from_env FINAL_FROM coupling_eco] {ss ff}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 

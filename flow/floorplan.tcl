@@ -335,51 +335,91 @@ proc take_south_slot {range} {
   error "channel at [to_um $x0] um has no free pin slot"
 }
 
-# Place the clock at the central channel
-set die_centre [to_dbu [expr {$die_width / 2}]]
-lassign [nearest_range $die_centre] x0 x1
-set clock_x [expr {int(round(double(($x0 + $x1) / 2 - $m5_origin) / $m5_step)) * $m5_step + $m5_origin}]
-set south_taken [list $clock_x]
-place_pin -pin_name clk -layer $south_pin_layer -location [list [to_um $clock_x] 0] -force_to_die_boundary
-puts "floorplan: clk at x = [to_um $clock_x] um"
+# Copy the pins of a released layout where a pin file is given, or else place them
+# A new layout inside a released outline keeps the released pins, so that the top's abstract keeps them too.
+set pin_file [setting_from_env PIN_FILE ""]
+if {$pin_file ne ""} {
+  set pin_channel [open $pin_file]
+  set lines [split [read $pin_channel] "\n"]
+  close $pin_channel
+  if {![regexp {at ([0-9]+) units a micron} [lindex $lines 1] -> file_units]} {
+    error "floorplan: $pin_file gives no units"
+  }
+  set copied 0
+  foreach line $lines {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line name layer_name x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: $pin_file names $name, which is no port"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    set box {}
+    foreach value [list $x0 $y0 $x1 $y1] {
+      lappend box [expr {$value * $dbu / $file_units}]
+    }
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] {*}$box
+    $bpin setPlacementStatus PLACED
+    incr copied
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+      error "floorplan: port [$bterm getName] has no pin in $pin_file"
+    }
+  }
+  puts "floorplan: $copied pins copied from $pin_file"
+} else {
+  # Place the clock at the central channel
+  set die_centre [to_dbu [expr {$die_width / 2}]]
+  lassign [nearest_range $die_centre] x0 x1
+  set clock_x [expr {int(round(double(($x0 + $x1) / 2 - $m5_origin) / $m5_step)) * $m5_step + $m5_origin}]
+  set south_taken [list $clock_x]
+  place_pin -pin_name clk -layer $south_pin_layer -location [list [to_um $clock_x] 0] -force_to_die_boundary
+  puts "floorplan: clk at x = [to_um $clock_x] um"
 
-# Place scan pins by chain region, west to east
-set clock_chains [dict get $scan_clock_chains clk]
-for {set chain 0} {$chain < $clock_chains} {incr chain} {
-  set target [expr {[$core xMin] + ($chain + 0.5) * $core_width / $clock_chains}]
-  set range [nearest_range $target]
-  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+  # Place scan pins by chain region, west to east
+  set clock_chains [dict get $scan_clock_chains clk]
+  for {set chain 0} {$chain < $clock_chains} {incr chain} {
+    set target [expr {[$core xMin] + ($chain + 0.5) * $core_width / $clock_chains}]
+    set range [nearest_range $target]
+    foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+      place_pin -pin_name $port -layer $south_pin_layer -location [list [to_um [take_south_slot $range]] 0] -force_to_die_boundary
+    }
+  }
+  set range [nearest_range $die_centre]
+  foreach port [list "scan_in\[$clock_chains\]" "scan_out\[$clock_chains\]"] {
     place_pin -pin_name $port -layer $south_pin_layer -location [list [to_um [take_south_slot $range]] 0] -force_to_die_boundary
   }
-}
-set range [nearest_range $die_centre]
-foreach port [list "scan_in\[$clock_chains\]" "scan_out\[$clock_chains\]"] {
-  place_pin -pin_name $port -layer $south_pin_layer -location [list [to_um [take_south_slot $range]] 0] -force_to_die_boundary
-}
 
-# Keep side pins within the band
-set margin [to_dbu $pin_edge_margin]
-set band_low [to_um [expr {$bottom_y + $margin}]]
-set band_high [to_um [expr {$top_y - $margin}]]
-set_io_pin_constraint -pin_names [get_ports {req*}] -region left:$band_low-$band_high
-set_io_pin_constraint -pin_names [get_ports {res*}] -region right:$band_low-$band_high
+  # Keep side pins within the band
+  set margin [to_dbu $pin_edge_margin]
+  set band_low [to_um [expr {$bottom_y + $margin}]]
+  set band_high [to_um [expr {$top_y - $margin}]]
+  set_io_pin_constraint -pin_names [get_ports {req*}] -region left:$band_low-$band_high
+  set_io_pin_constraint -pin_names [get_ports {res*}] -region right:$band_low-$band_high
 
-# Keep APB near the middle of the south edge
-set apb_low [to_um [expr {$die_centre - [to_dbu [expr {$core_width / $dbu / 4.0}]]}]]
-set apb_high [to_um [expr {$die_centre + [to_dbu [expr {$core_width / $dbu / 4.0}]]}]]
-set_io_pin_constraint -pin_names [get_ports {p* rst_n scan_en}] -region bottom:$apb_low-$apb_high
+  # Keep APB near the middle of the south edge
+  set apb_low [to_um [expr {$die_centre - [to_dbu [expr {$core_width / $dbu / 4.0}]]}]]
+  set apb_high [to_um [expr {$die_centre + [to_dbu [expr {$core_width / $dbu / 4.0}]]}]]
+  set_io_pin_constraint -pin_names [get_ports {p* rst_n scan_en}] -region bottom:$apb_low-$apb_high
 
-# Close every edge stretch outside the band and the bottom channels
-set excludes [list -exclude top:* \
-  -exclude left:0-$band_low -exclude left:$band_high-$die_height \
-  -exclude right:0-$band_low -exclude right:$band_high-$die_height]
-set previous 0
-foreach range $south_ranges {
-  lappend excludes -exclude bottom:[to_um $previous]-[to_um [lindex $range 0]]
-  set previous [lindex $range 1]
+  # Close every edge stretch outside the band and the bottom channels
+  set excludes [list -exclude top:* \
+    -exclude left:0-$band_low -exclude left:$band_high-$die_height \
+    -exclude right:0-$band_low -exclude right:$band_high-$die_height]
+  set previous 0
+  foreach range $south_ranges {
+    lappend excludes -exclude bottom:[to_um $previous]-[to_um [lindex $range 0]]
+    set previous [lindex $range 1]
+  }
+  lappend excludes -exclude bottom:[to_um $previous]-$die_width
+  place_pins -hor_layers $side_pin_layer -ver_layers $south_pin_layer {*}$excludes
 }
-lappend excludes -exclude bottom:[to_um $previous]-$die_width
-place_pins -hor_layers $side_pin_layer -ver_layers $south_pin_layer {*}$excludes
 
 # Report the floorplan
 set report [open $report_dir/floorplan.rpt w]
