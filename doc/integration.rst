@@ -162,6 +162,36 @@ macros. That is over twice the assumption, and the grid is sized for it.
 Plan the top's grid on these figures. They rest on the SRAM's typical-only
 view and are estimates.
 
+Release 2.0 gates the SRAM clocks and most register groups, so its power
+follows the traffic. Plan the top's grid on release 2.0's traffic window,
+the sustained lookups of the ``workload`` run, where each macro draws about
+1.9 mW at a bank duty of 0.56. That is still above the requirements' 1.5 mW
+a macro, and a bank cannot be busy less at the required throughput. When the
+table is being written and the lookups are idle the block draws less. Release
+1.2's figures are given beside it for comparison. Release 2.0's figures come
+from a layout of the same logic and clock chains before its pins were copied
+from release 1.2 (run r24), and are estimates until its sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item at TT, traffic window of ``workload``
+     - Release 2.0 (run r24)
+     - Release 1.2 (run r22)
+   * - Block power at 1.15 GHz
+     - 110.2 mW
+     - 172.2 mW
+   * - Of it in the 30 SRAMs
+     - 57.1 mW
+     - 97.8 mW
+   * - Static IR drop, worst rail, from the M9 pins
+     - 0.72% of 0.63 V (5.0 mV)
+     - 1.08% of 0.63 V (7.5 mV)
+
+On the whole ``workload`` run, mostly table writes, release 1.2 gave these
+figures:
+
 .. list-table::
    :header-rows: 1
    :widths: 60 40
@@ -207,6 +237,11 @@ reserved tracks the ``clk`` arrivals at SS are 29 to 53 ps later, and 73 to
    * - ``pclk``, mean latest arrival at the registers
      - 230.7
      - 139.3
+
+Release 2.0 has a new tree, with gates on most register groups and on every
+SRAM. Its final stage, before the views, gives 456.9 ps at SS and 282.4 ps at
+FF at the registers, and 503.3 ps and 319.3 ps at the SRAM clock pins (run
+r23). Take its views' figures once they are built.
 
 The block's own constraints take one register whose arrival lies nearest the
 mean as the reference of every port budget. The hand-off constraints write

@@ -193,3 +193,27 @@ uncertainty, in ps. Area is the standard-cell and macro area reported by the sta
      - 0
      - 0 beyond stock rules
      - 124,338
+   * - `r22 <r22_power_window_1_2.rst>`_
+     - release 1.2's power and IR on the workload run's traffic window: 172.2 mW (152.9 mW whole run), IR 1.08%
+     - not timed
+     - not timed
+     - not timed
+     - routed
+     - not run
+     - 124,338
+   * - `r23 <r23_release_2_0_layout.rst>`_
+     - release 2.0 layouts, routed: SRAM gate chains, release 1.2's pins, the repair after the clock repair; every reserved-track case met on the sixth
+     - +30.8 (flow); +14.5 with clock couplings twice
+     - 0
+     - +12.4 (flow); +11.8 with clock couplings twice
+     - 0
+     - 0 router violations
+     - 123,854
+   * - `r24 <r24_power_window_2_0.rst>`_
+     - partial sign-off of release 2.0's third layout: 110.2 mW on the window (64% of release 1.2's), IR 0.72%; frozen failed on pins, fixed in the sixth
+     - +3.0 (sign-off)
+     - 0
+     - +13.3 (sign-off)
+     - 0
+     - not run
+     - 123,471

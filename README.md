@@ -12,76 +12,97 @@ synthesis.
 
 ![Routed layout, 527.04 x 423.36 um](doc/layout.png)
 
-**Status: release 1.2 signed off.** Release 1.2 is a functional ECO on the
-signed-off release 1.1 layout: `req{p}_ready` is now 0 in every cycle in
-which the port logic behind it is in reset, for an `rst_n` pulse of any
-width, where releases 1.0 and 1.1 asked the top for pulses of three `clk`
-cycles or more. `make signoff` rebuilds release 1.0 from a clean checkout,
-applies the release 1.1 and 1.2 ECOs and signs release 1.2 off (run r21).
-`make signoff-1.1` and `make signoff-1.0` sign the earlier releases off
-(last by runs r18 and r15).
+**Status: release 2.0 laid out, not yet signed off; release 1.2 remains the
+signed-off release.** Release 2.0 gates the clocks of the 30 SRAMs and of the
+register groups that load rarely, with the function, outline, pins and
+reserved tracks of release 1.2. On the `workload` run's traffic window it
+draws 110.2 mW against release 1.2's 172.2 mW, 64% (sign-off's power check,
+runs r22 and r24), under the goal of three quarters. Its layout routes clean
+and meets every case of the timing with the top's wires on the reserved
+tracks (run r23), but its whole sign-off has not run yet (see Release 2.0).
+`make signoff-1.2` rebuilds and signs release 1.2 off as run r21 did, and
+`make signoff-1.1` and `make signoff-1.0` the earlier releases.
 
 ## Targets and results
 
-Release 1.2 figures come from its ECO (`make eco-1.2`, run r19), the
-recorded figures of a clean build (run r20) and its sign-off (run r21,
-`make signoff` from a clean checkout of commit `cb6235d`). Release 1.1 figures are from runs r16 and r18, and release
-1.0's are in run r15. "Flow" figures are the layout flow's own timing on
+Release 2.0 figures come from its layout (`make layout-2.0`, run r23,
+commit of this README) and from a partial sign-off of the same logic, gates
+and clock chains on the layout before its pins were copied from release 1.2
+(run r24). Release 1.2 figures come from its sign-off (run r21) and its
+window power (run r22). "Flow" figures are the layout flow's own timing on
 extracted wires.
 
-| Target | Limit | Release 1.2 | Release 1.1 | Runs (1.2; 1.1) |
+| Target | Limit | Release 2.0 | Release 1.2 | Runs (2.0; 1.2) |
 | --- | --- | --- | --- | --- |
-| Setup at SS, 869.5 ps, every mode | slack >= 0 | +18.4 ps (sign-off); +12.0 ps (flow) | +19.5 ps (sign-off); +13.0 ps (flow) | r21, r19; r18 |
-| Hold at FF, every mode | slack >= 0 | +12.8 ps (sign-off); +13.0 ps (flow) | +12.8 ps (sign-off); +13.0 ps (flow) | r21, r19; r18 |
-| Slew, capacitance, fanout | within limits | pass | pass | r21; r18 `electrical` |
-| No request transfers into a port in reset, any `rst_n` width | required | met: 45 pulses of 0 to 5 sampled edges, and every synchroniser a cycle slow | only for pulses of three `clk` cycles or more (fails the same runs) | `core_reset`, `make sync-delay` r19, r21 |
-| Timing with the top's wires on every reserved M7 track, couplings twice on every net | slews, setup and hold met | met: setup +2.1 ps, hold +5.8 ps, no pin over its limit | met: +2.1 ps, +5.8 ps, none over | `make eco-1.2-reserved-coupling` r19, r21; r18 |
-| The same with M6 crossings of the top's wires twice too (bound) | reported | met: setup +1.8 ps, hold +6.3 ps, no pin over | met: +1.8 ps, +6.3 ps | r19, r21; r18 |
-| Other reserved-track cases (empty, once, twice on signals, not counted) | slews, setup and hold met | met, setup +9.6 ps at worst, hold +10.5 ps | met, +10.6 ps, +10.5 ps | r19, r21; r18 |
-| Cells of the earlier release moved or removed by the ECO | 0 | 0 moved, 0 removed (4 added, 0 resized, 8 nets rerouted) | 0 moved, 0 removed (35 resized, 1,285 added) | r19, r21 `frozen`, `goals`; r18 |
-| Full-depth latency without conflicts | <= 25 cycles | 22 cycles | 22 cycles | r21; r18 `goals` |
-| Sustained lookups, even placement | >= 3200 per 1000 cycles at BANKS = 6 | 3393 | 3393 | r21; r18 `goals` |
-| Die area on the frozen outline | <= 223,128 um2 | 223,128 um2 (527.04 x 423.36 um) | the same | r21; r18 `goals` |
-| Static IR drop per rail | <= 3% | 1.04% VDD, 1.08% VSS | 1.04% VDD, 1.08% VSS | r21; r18 `ir` |
-| Block power at TT, workload activity | none | 152.9 mW | 152.9 mW | r20, r21; r18 `power` |
-| Clock-trunk wire on M6 and M7 | >= 90% | 96.9% | 96.9% | `make eco-1.2-check-layout` r19, r21; r18 |
-| Block shapes on reserved M7 tracks | 0 | 0 in the routed DEF and in the LEF abstract | 0 and 0 | `make eco-1.2-check-layout`, `make eco-1.2-views` r19, r21; r18 |
-| SLVT cells | <= 25% | 0% | 0% | `make eco-1.2-check-layout` r19, r21; r18 |
-| Port registers from the mean clock arrival | <= 30 ps | 8.4 ps | 8.4 ps | `make eco-1.2-check-layout` r19, r21; r18 |
-| Utilization at RTL freeze, shape | 56%, about 5:4 | unchanged (placement frozen) | unchanged | r21; r18 |
-| Router violations | 0 | 0 | 0 | final stage r19; r18 |
-| DRC and LVS | no class of error beyond a stock block's; LVS clean | DRC: pass in the 456 windows of a third draw (184,467 markers in 12 stock rules, not judged); LVS: pass | DRC: pass in 456 windows (`--seed 2`); LVS: pass | r21; r18 `drc`, `lvs` |
-| Hand-off constraints against the block's own | port slacks within a few ps | pass in both modes at SS and FF | within 0.6 ps | `make eco-1.2-check-views` r19, r21; r16 |
-| Synthesized cells | about 80,000 | 93,897 at BANKS = 6 (the 1.2 RTL, for the equivalence check; the layout keeps release 1.0's netlist plus the ECO) | 93,704 | r21; r18 `size` |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.0% of lines, 98.1% of branches; 30 of 30 and 18 of 20 (a third draw, `--seed 3`) | 99.0%, 98.1%; 30 of 30 and 19 of 20 (`--seed 2`) | r19, r21; r18 |
+| Power at TT, traffic window of `workload` | at most 129.1 mW (three quarters of 1.2) | 110.2 mW: macros 57.1, clock 15.7, sequential 17.4, combinational 20.1 | 172.2 mW: macros 97.8, clock 19.1, sequential 33.8, combinational 21.5 | r24; r22 |
+| Power at TT, whole `workload` run | reported | not measured | 152.9 mW | ; r20, r22 |
+| SRAM duty, window (whole run) | reported | 0.560 (0.130), 1.90 mW a macro in the window | the same duty, every macro clocked: 3.26 mW a macro | `make activity`, r24; r22 |
+| Static IR drop, worst rail, window power | <= 3% | 0.72% (5.0 mV) | 1.08% (7.5 mV) | r24; r22 |
+| Setup at SS, every mode | slack >= 0 | +30.8 ps (flow); +3.0 ps (sign-off, layout of r24) | +18.4 ps (sign-off) | r23, r24; r21 |
+| Hold at FF, every mode | slack >= 0 | +12.4 ps (flow); +13.3 ps (sign-off, layout of r24) | +12.8 ps (sign-off) | r23, r24; r21 |
+| Slew, capacitance, fanout | within limits | pass (sign-off, layout of r24) | pass | r24; r21 |
+| Timing with the top's wires on every reserved M7 track | slews, setup and hold met in every case | met: setup +14.5 ps, hold +11.8 ps with the clock couplings twice, +16.0 ps and +11.8 ps with the crossings twice too, other cases setup +22.7 ps at worst; no pin over its limit | met: setup +2.1 ps, hold +5.8 ps | `make reserved-coupling-2.0` r23; r19 |
+| Outline, ports, pins, pin order, supply pins | release 1.2's | equal: 411 signal pins and the supply pins compared with release 1.2's final DEF | | r23 |
+| Clock-trunk wire on M6 and M7 | >= 90% | 90.1% | 96.9% | `make layout-2.0` r23; r19 |
+| Block shapes on reserved M7 tracks | 0 | 0 in the routed DEF | 0 in the DEF and the abstract | r23; r19 |
+| SLVT cells | <= 25% | 0% | 0% | r23; r19 |
+| Port registers from the mean clock arrival | <= 30 ps | 16.0 ps | 8.4 ps | r23; r19 |
+| Router violations | 0 | 0 | 0 | r23; r21 |
+| Full-depth latency, sustained lookups | <= 25 cycles; >= 3200 | 22 cycles; 3393 | 22; 3393 | r24; r21 |
+| Synthesized cells | about 80,000 | 84,381 (660 clock gates, 21,886 flops) | 93,897 | r23; r21 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass at `--seed 4` (4 survivors in all) | pass at `--seed 3` | r23; r21 |
+| DRC, LVS, whole sign-off | SIGNOFF PASS | not run | SIGNOFF PASS, 29 checks | ; r21 |
 
 ## Closed and open
 
-Closed in release 1.2: no request port accepts a transfer while its logic is
-in reset, whatever the width of the `rst_n` pulse. After a pulse that the
-synchroniser samples at one edge only, release 1.1 let a request transfer
-into a port in its one cycle of reset, and lost it. The RTL gates
-`req{p}_ready` with the port reset too, and the ECO of run r19 adds one
-AND2 a port to the release 1.1 layout, moves nothing and keeps every
-reserved-track case. The testbench's `core_reset` run and the synchroniser
-delay bench (`make sync-delay`) fail on release 1.1's port. The Interface and
-the integration notes drop the `rst_n` minimum width, and the Interface now
-gives three cycles, not two, for a late APB answer after `presetn` falls,
-with the `prdata` it shows.
+Closed for release 2.0: the measurement of release 1.2 on the traffic
+window (run r22), the power plan and its review (the specification's
+section Power, the design review's rows P1 to P5 and Q1 to Q5), the RTL
+with the locked testbench passing on it, coverage and mutants at
+`--seed 4`, the clock gating testbench, equivalence of release 2.0's
+netlists with its RTL, and a layout inside release 1.2's outline with its
+pins that meets every reserved-track case (run r23) and, on the same logic
+and clock chains, draws 110.2 mW on the window (run r24).
 
-The other ports give this answer to the same question. The APB side is reset
-by its synchroniser's output itself, which also holds `pready` at 0, so no
-APB access completes while the APB logic is in reset, for any `presetn`
-pulse. `presetn` keeps its two-cycle minimum for another reason: after a
-one-edge pulse whose synchroniser resolves a cycle late, a read in the first
-cycle after the pulse can complete with the data of the abandoned read. A
-core access during a core reset of any length is answered as aborted, and a
-core reset shorter than a `pclk` cycle can pass without the APB side seeing
-it, with later accesses completing normally.
+Open (`signoff/pending` is empty, since no sign-off check has failed on the
+final layout, but none has run on it whole):
 
-Open: nothing in `signoff/pending`, which is empty.
+- The whole sign-off of release 2.0 has not run, nor has `make signoff`
+  from a clean checkout, so release 2.0 is not signed off. Its views, their
+  checks, the abstract's pin comparison (`make abstract-pins-2.0`) and the
+  scan shift on its final netlist run only in `make signoff` and were not
+  run on the final layout.
+- The whole-run power of release 2.0 was not measured.
+
+Release 1.2, signed off by run r21, closed this: no request port accepts
+a transfer while its logic is in reset, whatever the width of the `rst_n`
+pulse (see Release 1.2).
 
 Weaknesses found and not closed:
+
+- Releases 1.0 to 1.2 took their IR drop at the whole-run power, which is
+  mostly idle. Release 1.2's drop on the traffic window is 1.08% (7.53 mV),
+  no higher than on the whole run, since the macros set it (run r22).
+- The fourth draw of mutants (`--seed 4`) on release 2.0 leaves four
+  survivors, none in the gating: `parity_error` stuck at 1 in the flip
+  logic of the ECC decoder of level 4 banks 3 and 5, `exec_done` stuck at 1
+  as the load condition of the crossing's answer outcome, and `hit` stuck
+  at 1 in a level 2 bank's next hop mask. The testbench is locked for
+  release 2.0, so they get no new test there.
+- With the SRAM clock gated, the macro is not clocked in idle cycles and
+  its output keeps the last read's data, where the project's model drove X
+  after any clocked edge without a read. A capture in the wrong cycle would
+  now take old data rather than X, so simulation shows such a fault less
+  readily.
+- The SRAM gate drives its 25 fF macro pin at 43 to 45 ps against the
+  45 ps limit, in the largest gate there is, so the margin on those 30
+  pins is under 2 ps.
+- The clock coupling repair moves the SRAM chains' upper risers and a few
+  clock nets below M7, and the trunk share is 90.1%, near its limit of 90%
+  (run r23), where release 1.2 had 96.9%.
+- The equivalence tool cannot compare release 2.0 with release 1.2 at the
+  ports, since it compares the SRAMs at their pins; the locked testbench
+  and the clock gating testbench stand in.
 
 - The third draw of mutants (`--seed 3`) leaves two survivors in control
   logic: `u_apb.start` inverted as the load condition of `u_cdc.held_op` and
@@ -135,34 +156,91 @@ Weaknesses found and not closed:
 ## Sign-off
 
 Sign-off is the installed `signoff` command, configured in
-`signoff/harare_lpm_1_2.toml` for release 1.2, `signoff/harare_lpm_eco.toml`
-for release 1.1 and `signoff/harare_lpm.toml` for release 1.0, all with the
-locked limits in `signoff/harare_lpm.limits.toml`. The release 1.2
-configuration adds a `[frozen]` table whose start is the release 1.1 final
-layout (ports, pins, pin order, outline and placement kept; the logic
-changes) and goals of no cell moved or removed. It reads the RTL and
-testbench in `rtl/` and `tb/`, and compares the routed netlist with the
-synthesis of that RTL (`build/synth_1_2`). Only `SIGNOFF PASS` signs the
-design off. What is not met stands in `signoff/pending` with its figure and
-cause. The block is flat, so there is no hierarchy for flat timing to join.
+`signoff/harare_lpm_2_0.toml` for release 2.0, `signoff/harare_lpm_1_2.toml`
+for release 1.2, `signoff/harare_lpm_eco.toml` for release 1.1 and
+`signoff/harare_lpm.toml` for release 1.0, all with the locked limits in
+`signoff/harare_lpm.limits.toml`. The release 2.0 configuration reads the RTL
+and the locked testbench in `rtl/` and `tb/`, takes power and IR drop on the
+`workload` run's traffic window (15,444.5 to 18,922.5 ns), sets the goal of
+129.1 mW, and freezes the ports, pins, pin order and outline of release 1.2's
+final DEF. Release 1.2's configuration reads its restored copy in
+`build/release_1_2`. Only `SIGNOFF PASS` signs the design off. What is not
+met stands in `signoff/pending` with its figure and cause. The block is flat,
+so there is no hierarchy for flat timing to join.
 
 The project's own checks cover what sign-off does not measure: the floorplan
-and scan targets (`make check-floorplan`), the clock-trunk share, the
-reserved-track count, the SLVT share and the port-register skew
-(`make check-layout`, `make eco-check-layout`, `make eco-1.2-check-layout`),
-the scan shift through every chain and the four-state reset check
-(`make scan-shift`, `make eco-scan-shift`, `make eco-1.2-scan-shift`,
-`make four-state`), the reset and crossing runs with every synchroniser a
-cycle slow (`make sync-delay`), the cells and nets that an ECO changed
+and scan targets (`make check-floorplan`, `make check-floorplan-2.0`), the
+clock-trunk share, the reserved-track count, the SLVT share and the
+port-register skew (the layout reports that `make layout-2.0` and the older
+releases' targets run), the scan shift through every chain and the
+four-state reset check (`make scan-shift-2.0` and the older releases'
+forms, `make four-state`), the reset and crossing runs with every
+synchroniser a cycle slow (`make sync-delay`), the clock gating testbench
+(`make gating`), the activity count (`make activity`), the power window
+against the run (`make power-window-2.0`), the abstract's pins against
+release 1.2's (`make abstract-pins-2.0`), the released final DEFs against
+their hashes (`make release-hashes`), the cells and nets that an ECO changed
 (`make eco-1.2-changes`), the timing with the top's wires on the reserved
-tracks (`make reserved-coupling` for release 1.0,
-`make eco-reserved-coupling` for 1.1 and `make eco-1.2-reserved-coupling`
-for 1.2, the last two judging the case with the clock couplings counted
-twice), and the hand-off constraints and timing models (`make check-views`
-and its `eco-` and `eco-1.2-` forms). Each is seen to fail on a bad input in
-`make test-checks`, `make test-views-checks`, `make sync-delay-bad` and the
-CI step that runs them; `make eco-reserved-coupling
-ECO_COUPLING_LAYOUT=build/flow` fails on the release 1.0 layout (run r16).
+tracks (`make reserved-coupling-2.0` and the older releases' forms, which
+judge the case with the clock couplings counted twice), and the hand-off
+constraints and timing models (`make check-views-2.0` and the older forms).
+Each is seen to fail on a bad input in `make test-checks`, `make
+test-views-checks`, `make sync-delay-bad`, `make gating-bad`, `make
+activity-bad`, `make power-window-bad` and the CI step that runs them.
+
+## Release 2.0
+
+Release 2.0 cuts power by clock gating, with the function, grade, clock,
+outline, pins, pin order, supply pins and reserved tracks of release 1.2.
+It is a new implementation of changed RTL, not an ECO.
+
+- **SRAM clocks.** Each bank clocks its macro through its own gate
+  (`u_sram_gate`), enabled by the bank queue's registered `head_valid`,
+  the signal the macro samples as its enable, so the macro clock toggles
+  only in cycles with a read or a write. In the layout the gate is the
+  macro's leaf clock driver, an LVT `ICGx8DC` against the macro's halo
+  beside its clock pin, fed by a channel chain of a mouth buffer and two
+  `BUFx24` repeaters that starts a tree level higher than release 1.2's.
+- **Register groups.** 536 gates replace the hold multiplexers of the lane
+  queue spare entries (two gates an entry above 40 bits), the reorder
+  buffer's next hop and status by slot, the bypass stages and the level 0
+  to 3 bank access contexts, which now load only with an access. Valid
+  bits, pointers, counters, the lane queue heads, the level 4 context, the
+  reorder buffer tags and the port registers stay on the free-running
+  clock. Synthesis keeps the 660 instantiated gates and adds none.
+- **Measured first.** Release 1.2 draws 172.2 mW on the workload run's
+  traffic window (cycles 17762 to 21762, 15,444.5 to 18,922.5 ns) and
+  152.9 mW on the whole run, with an SRAM duty of 0.560 in the window and
+  0.130 over the run (run r22). The specification's section Power derives
+  the expected cut by group, and the design review's rows P1 to P5 and Q1
+  to Q5 give its faults and their tests.
+- **Layout.** `make layout-2.0` runs the flow's scripts on release 2.0's
+  netlist in `build/flow_2_0`, with release 1.2's floorplan and with its pins
+  copied from `flow/release_1_2_pins.txt` (listed from release 1.2's final
+  DEF by `flow/pins_from_def.py`), then release 1.1's clock coupling repair
+  and the flow's reserved-track repair once more, with the clock couplings
+  counted twice, in `build/release_2_0` (run r23).
+- **Tests.** The locked testbench of release 1.2 passes unchanged, with
+  coverage and mutants at `--seed 4`. `make gating` runs the clock gating
+  testbench, which checks every gated clock in every cycle against release
+  1.2's load condition and the value loaded, in five runs of the locked
+  testbench, and `make gating-bad` shows it failing on a free-running SRAM
+  clock. `make activity` counts the SRAM duty and every group's enable duty.
+  `make power-window-2.0` holds the configuration's power window to the
+  run's printed cycles. `make abstract-pins-2.0` compares the abstract's
+  pins and supply pins with release 1.2's.
+- **Equivalence.** Each netlist of release 2.0 is proved equal to its RTL.
+  The equivalence tool cannot compare release 2.0 with release 1.2 at the
+  ports, since it compares the SRAMs at their pins, whose clock is gated by
+  design ([tools/README.rst](tools/README.rst)); the locked testbench and the
+  clock gating testbench stand in.
+
+Releases 1.0 to 1.2 stay buildable: `eco/release_1_2` patches give release
+1.2's RTL back in `build/release_1_2`, and `eco/release_1_0` takes that copy
+on to release 1.0, whose layout `make layout` rebuilds. `make release-hashes`
+holds their final DEFs to the recorded SHA-1s
+(`eco/release_def_hashes.sha1`). `make signoff-1.2`, `make signoff-1.1` and
+`make signoff-1.0` keep their recipes.
 
 ## Release 1.2
 
@@ -280,21 +358,19 @@ sources in copies.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: release 1.2's function checks (lock, design, testbench, coverage, mutants) beside the layout of release 1.0 through GDS, the release 1.1 and 1.2 ECOs with their final reports, the early constraint check on the placed design, the floorplan and layout reports, the four-state, synchroniser delay and scan shift simulations (the last on release 1.2's netlist), each own check failing on its bad input, and the equivalence of release 1.2's routed netlist with its RTL |
+| `make ci` | the test command: release 2.0's function checks (lock, design, testbench, coverage, mutants at `--seed 4`) beside its synthesis and layout through GDS, the clock coupling and reserved-track repairs with their final reports, the early constraint check on the placed design, the floorplan and layout reports, the four-state, synchroniser delay, clock gating, activity and scan shift simulations, the power window check, each own check failing on its bad input, and the equivalence of the routed netlist with the RTL |
 | `make grade` | derives the grade's Liberty set from the installed kit into `build/grade/lib` |
-| `make synth`, `make synth-1.2` | synthesizes release 1.0's RTL (from its restored copy) into `build/synth`, and release 1.2's into `build/synth_1_2`, at BANKS = 6 |
-| `make flow` | floorplan, power grid, taps, scan swap, placement, scan stitching, repair |
-| `make layout` | the flow, then clock trees, routing, the repair with the top's wires on the reserved tracks, final reports, GDS and picture: release 1.0 |
-| `make views`, `make check-views` | release 1.0's hand-off views in `build/views`, and the check that times their constraints and models against the netlist |
-| `make reserved-coupling` | times the release 1.0 layout with a wire on every reserved M7 track |
-| `make eco` | the release 1.1 ECO on the release 1.0 layout, then the final stage, GDS, picture and layout reports in `build/eco` |
-| `make eco-views`, `make eco-check-views`, `make eco-reserved-coupling` | release 1.1's views, their checks, and its timing with a wire on every reserved track |
-| `make eco-1.2` | the release 1.2 ECO on the release 1.1 layout, then the final stage, GDS, picture, layout reports and the list of changes in `build/eco_1_2` |
-| `make eco-1.2-views`, `make eco-1.2-check-views`, `make eco-1.2-reserved-coupling`, `make eco-1.2-scan-shift`, `make eco-1.2-equiv` | release 1.2's views and their checks, its reserved-track timing, scan shift and equivalence |
-| `make sync-delay`, `make sync-delay-bad` | the reset and crossing runs with every synchroniser a cycle slow, on release 1.2 and (failing) on release 1.1's port |
-| `make signoff` | rebuilds release 1.0, applies the release 1.1 and 1.2 ECOs, builds the 1.2 views, runs the project's scripts and the whole sign-off of release 1.2 with the release bars and `--seed 3`, recording its figures |
-| `make signoff-record` | records release 1.2's main figures in `runs/signoff.csv`, in a sign-off run of its own on the same build, for `make signoff` to compare with |
-| `make signoff-1.1`, `make signoff-1.0` | the same for release 1.1 (`--seed 2`) and for release 1.0 alone |
+| `make synth-2.0`, `make synth-1.2`, `make synth` | synthesizes release 2.0's RTL into `build/synth_2_0`, and releases 1.2 and 1.0 from their restored copies into `build/synth_1_2` and `build/synth`, at BANKS = 6 |
+| `make layout-2.0` | release 2.0's layout in `build/flow_2_0` with release 1.2's pins, then the clock coupling repair, the reserved-track repair with the clock couplings counted twice, the final stage, GDS, picture and layout reports in `build/release_2_0` |
+| `make views-2.0`, `make check-views-2.0`, `make reserved-coupling-2.0`, `make scan-shift-2.0`, `make equiv-2.0`, `make abstract-pins-2.0` | release 2.0's views and their checks, its reserved-track timing, scan shift, equivalence and the abstract's pins against release 1.2's |
+| `make gating`, `make activity`, `make power-window-2.0` | the clock gating testbench, the SRAM and group duty count, and the power window against the run |
+| `make layout` | the flow on release 1.0's netlist through GDS: release 1.0 |
+| `make eco`, `make eco-1.2` | the release 1.1 ECO on the release 1.0 layout in `build/eco`, and the release 1.2 ECO on that in `build/eco_1_2` |
+| `make views`, `make eco-views`, `make eco-1.2-views` and their `check-views` forms | the older releases' hand-off views and their checks |
+| `make release-hashes` | rebuilds releases 1.0 to 1.2 and holds their final DEFs to the recorded SHA-1s |
+| `make signoff` | builds release 2.0, its views and release 1.2's, runs the project's scripts and the whole sign-off of release 2.0 with the release bars and `--seed 4` |
+| `make signoff-record` | records release 2.0's main figures in `runs/signoff.csv`, in a sign-off run of its own on the same build, for `make signoff` to compare with |
+| `make signoff-1.2`, `make signoff-record-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for release 1.2 (`--seed 3`), release 1.1 (`--seed 2`) and release 1.0 |
 
 Make `build/` a link to a folder with room (about 12 GB) before you start.
 A stage reruns only when the content of its inputs changes. On the 15-core
@@ -309,8 +385,10 @@ sharing the machine with run r21.
 Run one whole sign-off at a time: two beside other work ran the machine's
 47 GB out.
 
-Only `make signoff` runs the whole sign-off, the views and their checks, and
-the reserved-track timing; CI runs the rest.
+Only `make signoff` runs the whole sign-off, release 2.0's views and their
+checks, the abstract's pin comparison, the reserved-track timing and the
+rebuild of releases 1.0 to 1.2 with their hashes; CI runs the rest on release
+2.0 alone.
 
 ## Documents
 
