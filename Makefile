@@ -289,7 +289,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_2_0 := signoff run signoff/harare_lpm_2_0.toml
 SIGNOFF_2_0_SEED ?= 4
-RELEASE_2_0_SCAN := SCAN_NETLIST=$(RELEASE_2_0_DIR)/final.v SCAN_CHAINS=$(RELEASE_2_0_DIR)/scan_chains.txt \
+RELEASE_2_0_SCAN = SCAN_NETLIST=$(RELEASE_2_0_DIR)/final.v SCAN_CHAINS=$(RELEASE_2_0_DIR)/scan_chains.txt \
   SCAN_DIR=$(RELEASE_2_0_DIR)/scan
 
 ci:

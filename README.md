@@ -67,11 +67,12 @@ and clock chains, draws 110.2 mW on the window (run r24).
 Open (`signoff/pending` is empty, since no sign-off check has failed on the
 final layout, but none has run on it whole):
 
-- The whole sign-off of release 2.0 has not run, nor has `make signoff`
-  from a clean checkout, so release 2.0 is not signed off. Its views, their
-  checks, the abstract's pin comparison (`make abstract-pins-2.0`) and the
-  scan shift on its final netlist run only in `make signoff` and were not
-  run on the final layout.
+- `make signoff` from a clean checkout has not run, so release 2.0 is not
+  signed off. Its views and their checks (`make views-2.0`, `make
+  check-views-2.0`) pass on the final layout, with 0 shapes on reserved
+  tracks in the abstract, and the abstract's 411 signal pins and 2 supply
+  pins with their 121 shapes equal release 1.2's (`make
+  abstract-pins-2.0`).
 - The whole-run power of release 2.0 was not measured.
 
 Release 1.2, signed off by run r21, closed this: no request port accepts
