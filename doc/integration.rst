@@ -169,25 +169,27 @@ the sustained lookups of the ``workload`` run, where each macro draws about
 a macro, and a bank cannot be busy less at the required throughput. When the
 table is being written and the lookups are idle the block draws less. Release
 1.2's figures are given beside it for comparison. Release 2.0's figures come
-from a layout of the same logic and clock chains before its pins were copied
-from release 1.2 (run r24), and are estimates until its sign-off.
+from the whole sign-off of its final layout (run r25).
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
    * - Item at TT, traffic window of ``workload``
-     - Release 2.0 (run r24)
+     - Release 2.0 (run r25)
      - Release 1.2 (run r22)
    * - Block power at 1.15 GHz
-     - 110.2 mW
+     - 111.0 mW
      - 172.2 mW
    * - Of it in the 30 SRAMs
-     - 57.1 mW
+     - 57.2 mW
      - 97.8 mW
    * - Static IR drop, worst rail, from the M9 pins
-     - 0.72% of 0.63 V (5.0 mV)
+     - 0.86% of 0.63 V (6.0 mV)
      - 1.08% of 0.63 V (7.5 mV)
+   * - Block power on the whole run, mostly table writes
+     - 48.9 mW
+     - 152.9 mW
 
 On the whole ``workload`` run, mostly table writes, release 1.2 gave these
 figures:

@@ -1038,12 +1038,11 @@ and the multiplexers, the least certain lines. Over the whole run the SRAM
 cut alone is about 80 mW. The SRAM figures rest on a typical-only view and
 are estimates.
 
-Sign-off measured 110.2 mW on the window for a release 2.0 layout of the
-final logic and clock chains (run r24), 64% of release 1.2's: the macros
-57.1 mW, the clock network 15.7 mW, sequential cells 17.4 mW and
-combinational cells 20.1 mW. The lane queue spare entries kept 2.5 mW and
-the reorder buffer slots 0.6 mW, above the estimate, for the data term
-above. The static IR drop fell to 0.72%.
+Sign-off measured 111.0 mW on the window for release 2.0's final layout
+(run r25), 64.5% of release 1.2's: the macros 57.2 mW, the clock network
+15.2 mW, sequential cells 17.8 mW and combinational cells 20.8 mW. The lane
+queue spare entries kept 2.5 mW and the reorder buffer slots 0.6 mW, above
+the estimate, for the data term above. The static IR drop fell to 0.86%.
 
 Static IR drop is taken at the window's power. Every macro draws more than
 the requirements' 1.5 mW in the window (1.83 mW at the lowest bank duty of

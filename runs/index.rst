@@ -217,3 +217,11 @@ uncertainty, in ps. Area is the standard-cell and macro area reported by the sta
      - 0
      - not run
      - 123,471
+   * - `r25 <r25_release_2_0_signoff.rst>`_
+     - whole sign-off of release 2.0's final layout in the working checkout (--seed 4, --record, no release bars): SIGNOFF PASS, 29 checks, 111.0 mW on the window
+     - +31.2
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 123,854
