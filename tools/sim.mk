@@ -203,3 +203,55 @@ gating-bad: $(GATING_DIR)/bad_files.f
 	@grep "^gating: FAIL .*SRAM clock check failed" $(GATING_DIR)/bad.log \
 	  || { echo "gating-bad: no FAIL line naming the SRAM check"; exit 1; }
 	@echo "gating-bad: a free-running SRAM clock fails the SRAM check, as it must"
+
+# Walk outcomes and table read outcomes
+
+OUTCOME_DIR := build/outcome
+OUTCOME_BANKS := 3 5
+OUTCOME_SIM = poppy sim -f $(1) --top outcome_tb --timescale 1ns/1ps --seed 1 --threads 4
+
+.PHONY: outcome outcome-bad
+
+# List the RTL, the SRAM model, the kit's clock gate model and the bench
+$(OUTCOME_DIR)/files.f: design.json checks/outcome_tb.sv FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json; design = json.load(open("design.json")); \
+	    print("\n".join(["-I" + folder for folder in design["inc"]] + design["files"] \
+	      + ["models/fakeram7_2048x39.v", "-v $(KIT_CELL_MODELS)", "checks/outcome_tb.sv"]))' > $@
+
+# Copy the RTL with one level 4 decoder correcting on double errors
+# The decoder is shared by every bank, so the copy compares its own instance path to pick the one bank,
+# and says so when the run starts.
+OUTCOME_STUCK = reg stuck_at_one; initial begin stuck_at_one = $$sformatf("%m") == "outcome_tb.dut.u_level4.g_bank[$(1)].u_bank.u_decode"; \
+  if (stuck_at_one) $$display("outcome: mutant at %m"); end
+
+$(OUTCOME_DIR)/decoder_bank%/files.f: $(OUTCOME_DIR)/files.f FORCE
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@cp -r rtl $(@D)/rtl
+	@sed -i -e 's/^  genvar i;$$/  $(call OUTCOME_STUCK,$*)\n  genvar i;/' \
+	  -e 's/assign flip\[i\] = parity_error &/assign flip[i] = (parity_error | stuck_at_one) \&/' $(@D)/rtl/lpm_ecc_dec.v
+	@grep -qF '(parity_error | stuck_at_one) &' $(@D)/rtl/lpm_ecc_dec.v && grep -qF 'outcome: mutant at' $(@D)/rtl/lpm_ecc_dec.v \
+	  && ! grep -q 'assign flip\[i\] = parity_error &' $(@D)/rtl/lpm_ecc_dec.v \
+	  || { echo "outcome-bad: the correction enable was not found in lpm_ecc_dec.v"; exit 1; }
+	@sed 's#^rtl/#$(@D)/rtl/#; s#^-Irtl$$#-I$(@D)/rtl#' $< > $@
+	@! grep -q "^rtl/" $@ || { echo "outcome-bad: the file list still names rtl/"; exit 1; }
+
+# Check walk results and table read outcomes in every level and bank
+outcome: $(OUTCOME_DIR)/files.f
+	bash -c 'set -o pipefail; $(call OUTCOME_SIM,$<) 2>&1 | tee $(OUTCOME_DIR)/outcome.log'
+	@grep -q "^outcome: PASS" $(OUTCOME_DIR)/outcome.log || { echo "outcome: no PASS line in $(OUTCOME_DIR)/outcome.log"; exit 1; }
+
+# Show the bench failing on each mutated decoder, at that decoder's bank
+outcome-bad: $(foreach bank,$(OUTCOME_BANKS),$(OUTCOME_DIR)/decoder_bank$(bank)/files.f)
+	@for bank in $(OUTCOME_BANKS); do \
+	  log=$(OUTCOME_DIR)/decoder_bank$$bank/outcome.log; echo "outcome-bad: level 4 bank $$bank decoder"; \
+	  if $(call OUTCOME_SIM,$(OUTCOME_DIR)/decoder_bank$$bank/files.f) > $$log 2>&1; then \
+	    echo "outcome-bad: the bench passed with the level 4 bank $$bank decoder mutated"; exit 1; fi; \
+	  grep "^outcome: mutant at " $$log || { tail -n 20 $$log; echo "outcome-bad: the mutant never took effect"; exit 1; }; \
+	  grep -m 3 "^outcome: ERROR" $$log; \
+	  grep -q "^outcome: ERROR double flip .* at level 4 bank $$bank: read" $$log \
+	    || { tail -n 20 $$log; echo "outcome-bad: no error names level 4 bank $$bank"; exit 1; }; \
+	  grep "^outcome: FAIL" $$log || { tail -n 20 $$log; echo "outcome-bad: no FAIL line in $$log"; exit 1; }; \
+	done
+	@echo "outcome-bad: the bench fails on every mutated decoder, as it must"
