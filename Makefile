@@ -305,10 +305,11 @@ ci:
 	  "route-gate:$(PYTHON) checks/route_gate.py $(FLOW_2_0_DIR)/reports/final.rpt signoff/pending" \
 	  "clock-coupling:$(MAKE) eco $(RELEASE_2_0_LAYOUT)" \
 	  "clock-coupling-route-gate:$(PYTHON) checks/route_gate.py $(RELEASE_2_0_DIR)/reports/final.rpt signoff/pending" \
-	  "checks-fail-on-bad-input:$(MAKE) test-checks grade-check four-state-bad sync-delay-bad activity-bad gating-bad power-window-bad && $(MAKE) scan-shift-bad $(RELEASE_2_0_SCAN) && ! $(PYTHON) checks/route_gate.py tests/cases/route_gate_bad.rpt signoff/pending" \
+	  "checks-fail-on-bad-input:$(MAKE) test-checks grade-check four-state-bad sync-delay-bad activity-bad gating-bad outcome-bad power-window-bad && $(MAKE) scan-shift-bad $(RELEASE_2_0_SCAN) && ! $(PYTHON) checks/route_gate.py tests/cases/route_gate_bad.rpt signoff/pending" \
 	  "four-state:$(MAKE) four-state" \
 	  "sync-delay:$(MAKE) sync-delay" \
 	  "gating:$(MAKE) gating" \
+	  "outcome:$(MAKE) outcome" \
 	  "activity:$(MAKE) activity" \
 	  "power-window:$(MAKE) power-window-2.0" \
 	  "scan-shift:$(MAKE) scan-shift-2.0" \

@@ -85,11 +85,23 @@ Weaknesses found and not closed:
   mostly idle. Release 1.2's drop on the traffic window is 1.08% (7.53 mV),
   no higher than on the whole run, since the macros set it (run r22).
 - The fourth draw of mutants (`--seed 4`) on release 2.0 leaves four
-  survivors, none in the gating: `parity_error` stuck at 1 in the flip
-  logic of the ECC decoder of level 4 banks 3 and 5, `exec_done` stuck at 1
-  as the load condition of the crossing's answer outcome, and `hit` stuck
-  at 1 in a level 2 bank's next hop mask. The testbench is locked for
-  release 2.0, so they get no new test there.
+  survivors of the locked testbench, none in the gating. The outcome
+  testbench (`make outcome`, in CI) catches two of them: `parity_error`
+  stuck at 1 in the flip logic of the ECC decoder of level 4 banks 3 and 5,
+  which a table read of an entry with two data bits flipped shows as a
+  changed word. `make outcome-bad` applies each to a copy of the RTL and
+  sees the bench fail. The other two were not caught. `hit` stuck at 1 in
+  the next hop mask of level 2 bank 5 passes the entry's next hop field on
+  a walk that ends with status 1, 2 or 3, but the reorder buffer returns a
+  next hop only with status 0, so the mask is redundant and the ports never
+  show it; the outcome bench's walks at that bank with nonzero next hop
+  fields saw 0 on the mutant. `exec_done` stuck at 1 as the load condition
+  of the crossing's answer outcome loads it in every cycle, but the value
+  loaded holds from the end of an operation until the APB side has taken
+  it, except perhaps after a one-edge APB reset pulse, which the Interface
+  excludes; the bench's sweeps of core and APB resets across
+  table reads passed on it. Both rest on reasoning and simulation, not on
+  a proof.
 - With the SRAM clock gated, the macro is not clocked in idle cycles and
   its output keeps the last read's data, where the project's model drove X
   after any clocked edge without a read. A capture in the wrong cycle would
@@ -177,7 +189,8 @@ releases' targets run), the scan shift through every chain and the
 four-state reset check (`make scan-shift-2.0` and the older releases'
 forms, `make four-state`), the reset and crossing runs with every
 synchroniser a cycle slow (`make sync-delay`), the clock gating testbench
-(`make gating`), the activity count (`make activity`), the power window
+(`make gating`), the walk and table read outcomes with errors injected in
+every bank (`make outcome`), the activity count (`make activity`), the power window
 against the run (`make power-window-2.0`), the abstract's pins against
 release 1.2's (`make abstract-pins-2.0`), the released final DEFs against
 their hashes (`make release-hashes`), the cells and nets that an ECO changed
@@ -186,7 +199,7 @@ tracks (`make reserved-coupling-2.0` and the older releases' forms, which
 judge the case with the clock couplings counted twice), and the hand-off
 constraints and timing models (`make check-views-2.0` and the older forms).
 Each is seen to fail on a bad input in `make test-checks`, `make
-test-views-checks`, `make sync-delay-bad`, `make gating-bad`, `make
+test-views-checks`, `make sync-delay-bad`, `make gating-bad`, `make outcome-bad`, `make
 activity-bad`, `make power-window-bad` and the CI step that runs them.
 
 ## Release 2.0
@@ -359,12 +372,12 @@ sources in copies.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: release 2.0's function checks (lock, design, testbench, coverage, mutants at `--seed 4`) beside its synthesis and layout through GDS, the clock coupling and reserved-track repairs with their final reports, the early constraint check on the placed design, the floorplan and layout reports, the four-state, synchroniser delay, clock gating, activity and scan shift simulations, the power window check, each own check failing on its bad input, and the equivalence of the routed netlist with the RTL |
+| `make ci` | the test command: release 2.0's function checks (lock, design, testbench, coverage, mutants at `--seed 4`) beside its synthesis and layout through GDS, the clock coupling and reserved-track repairs with their final reports, the early constraint check on the placed design, the floorplan and layout reports, the four-state, synchroniser delay, clock gating, outcome, activity and scan shift simulations, the power window check, each own check failing on its bad input, and the equivalence of the routed netlist with the RTL |
 | `make grade` | derives the grade's Liberty set from the installed kit into `build/grade/lib` |
 | `make synth-2.0`, `make synth-1.2`, `make synth` | synthesizes release 2.0's RTL into `build/synth_2_0`, and releases 1.2 and 1.0 from their restored copies into `build/synth_1_2` and `build/synth`, at BANKS = 6 |
 | `make layout-2.0` | release 2.0's layout in `build/flow_2_0` with release 1.2's pins, then the clock coupling repair, the reserved-track repair with the clock couplings counted twice, the final stage, GDS, picture and layout reports in `build/release_2_0` |
 | `make views-2.0`, `make check-views-2.0`, `make reserved-coupling-2.0`, `make scan-shift-2.0`, `make equiv-2.0`, `make abstract-pins-2.0` | release 2.0's views and their checks, its reserved-track timing, scan shift, equivalence and the abstract's pins against release 1.2's |
-| `make gating`, `make activity`, `make power-window-2.0` | the clock gating testbench, the SRAM and group duty count, and the power window against the run |
+| `make gating`, `make outcome`, `make activity`, `make power-window-2.0` | the clock gating testbench, the outcome testbench (walk results and table reads with injected errors in every level and bank), the SRAM and group duty count, and the power window against the run |
 | `make layout` | the flow on release 1.0's netlist through GDS: release 1.0 |
 | `make eco`, `make eco-1.2` | the release 1.1 ECO on the release 1.0 layout in `build/eco`, and the release 1.2 ECO on that in `build/eco_1_2` |
 | `make views`, `make eco-views`, `make eco-1.2-views` and their `check-views` forms | the older releases' hand-off views and their checks |
