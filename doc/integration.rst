@@ -169,14 +169,15 @@ the sustained lookups of the ``workload`` run, where each macro draws about
 a macro, and a bank cannot be busy less at the required throughput. When the
 table is being written and the lookups are idle the block draws less. Release
 1.2's figures are given beside it for comparison. Release 2.0's figures come
-from the whole sign-off of its final layout (run r25).
+from the whole sign-off of its final layout (run r25), which the release
+run from a clean checkout repeated (run r26).
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
    * - Item at TT, traffic window of ``workload``
-     - Release 2.0 (run r25)
+     - Release 2.0 (runs r25, r26)
      - Release 1.2 (run r22)
    * - Block power at 1.15 GHz
      - 111.0 mW

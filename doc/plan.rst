@@ -1039,7 +1039,8 @@ cut alone is about 80 mW. The SRAM figures rest on a typical-only view and
 are estimates.
 
 Sign-off measured 111.0 mW on the window for release 2.0's final layout
-(run r25), 64.5% of release 1.2's: the macros 57.2 mW, the clock network
+(run r25, and the release run r26 from a clean checkout), 64.5% of release
+1.2's: the macros 57.2 mW, the clock network
 15.2 mW, sequential cells 17.8 mW and combinational cells 20.8 mW. The lane
 queue spare entries kept 2.5 mW and the reorder buffer slots 0.6 mW, above
 the estimate, for the data term above. The static IR drop fell to 0.86%.

@@ -225,3 +225,11 @@ uncertainty, in ps. Area is the standard-cell and macro area reported by the sta
      - 0
      - 0 beyond stock rules
      - 123,854
+   * - `r26 <r26_release_2_0.rst>`_
+     - make signoff from a clean checkout of 5d397d7 (--release --seed 4), after make signoff-record: SIGNOFF PASS, 29 checks, 111.0 mW on the window; release 2.0 signed off
+     - +31.2
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 123,854

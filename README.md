@@ -12,46 +12,47 @@ synthesis.
 
 ![Routed layout, 527.04 x 423.36 um](doc/layout.png)
 
-**Status: release 2.0 passes its whole sign-off in the working checkout;
-its release run from a clean checkout is still to come, and release 1.2
-remains the released design.** Release 2.0 gates the clocks of the 30 SRAMs
-and of the register groups that load rarely, with the function, outline,
-pins and reserved tracks of release 1.2. On the `workload` run's traffic
-window it draws 111.0 mW against release 1.2's 172.2 mW, 64.5%, under the
-goal of three quarters, and 48.9 mW against 152.9 mW on the whole run. The
-whole sign-off of its final layout gave `SIGNOFF PASS` with 29 checks at
-`--seed 4` (run r25), and every reserved-track case is met (run r23).
-`make signoff` from a clean checkout, with the release bars, has not run.
-`make signoff-1.2` rebuilds and signs release 1.2 off as run r21 did, and
-`make signoff-1.1` and `make signoff-1.0` the earlier releases.
+**Status: release 2.0 is signed off.** `make signoff` from a clean
+checkout of commit `5d397d7` gave `SIGNOFF PASS` with 29 checks, with the
+release bars and `--seed 4` (run r26). Release 2.0 gates the clocks of the
+30 SRAMs and of the register groups that load rarely, with the function,
+outline, pins and reserved tracks of release 1.2. On the `workload` run's
+traffic window it draws 111.0 mW against release 1.2's 172.2 mW, 64.5%,
+under the goal of three quarters, and 48.9 mW against 152.9 mW on the whole
+run. Every reserved-track case is met (runs r23 and r26). `make signoff-1.2`
+rebuilds and signs release 1.2 off as run r21 did, and `make signoff-1.1`
+and `make signoff-1.0` the earlier releases.
 
 ## Targets and results
 
-Release 2.0 figures come from its layout (`make layout-2.0`, run r23) and
-the whole sign-off of that layout (run r25, commit `f41be5b`), release 1.2
-figures from its sign-off (run r21) and its window power (run r22). "Flow"
+Release 2.0 figures come from its layout (`make layout-2.0`, run r23), the
+whole sign-off of that layout in the working checkout (run r25, commit
+`f41be5b`) and the release run from a clean checkout of commit `5d397d7`
+(run r26), which rebuilt the same final DEF and gave the same figures.
+Release 1.2 figures come from its sign-off (run r21) and its window power
+(run r22). "Flow"
 figures are the layout flow's own timing on extracted wires.
 
 | Target | Limit | Release 2.0 | Release 1.2 | Runs (2.0; 1.2) |
 | --- | --- | --- | --- | --- |
-| Power at TT, traffic window of `workload` | at most 129.1 mW (three quarters of 1.2) | 111.0 mW: macros 57.2, clock 15.2, sequential 17.8, combinational 20.8 | 172.2 mW: macros 97.8, clock 19.1, sequential 33.8, combinational 21.5 | r25; r22 |
+| Power at TT, traffic window of `workload` | at most 129.1 mW (three quarters of 1.2) | 111.0 mW: macros 57.2, clock 15.2, sequential 17.8, combinational 20.8 | 172.2 mW: macros 97.8, clock 19.1, sequential 33.8, combinational 21.5 | r26, r25; r22 |
 | Power at TT, whole `workload` run | reported | 48.9 mW: macros 16.2, clock 13.1, sequential 12.3, combinational 7.3 | 152.9 mW | r25; r20, r22 |
 | SRAM duty, window (whole run) | reported | 0.560 (0.130), 1.91 mW a macro in the window, 0.54 mW over the run | the same duty, every macro clocked: 3.26 mW a macro | `make activity`, r25; r22 |
-| Static IR drop, worst rail, window power | <= 3% | 0.86% (6.0 mV) | 1.08% (7.5 mV) | r25; r22 |
-| Setup at SS, every mode | slack >= 0 | +31.2 ps (sign-off); +30.8 ps (flow) | +18.4 ps (sign-off) | r25, r23; r21 |
-| Hold at FF, every mode | slack >= 0 | +12.3 ps (sign-off); +12.4 ps (flow) | +12.8 ps (sign-off) | r25, r23; r21 |
-| Slew, capacitance, fanout | within limits | pass | pass | r25; r21 |
-| Timing with the top's wires on every reserved M7 track | slews, setup and hold met in every case | met: setup +14.5 ps, hold +11.8 ps with the clock couplings twice, +16.0 ps and +11.8 ps with the crossings twice too, other cases setup +22.7 ps at worst; no pin over its limit | met: setup +2.1 ps, hold +5.8 ps | `make reserved-coupling-2.0` r23; r19 |
-| Outline, ports, pins, pin order, supply pins | release 1.2's | equal: 411 signal pins and the supply pins compared with release 1.2's final DEF | | r23 |
+| Static IR drop, worst rail, window power | <= 3% | 0.86% (6.0 mV) | 1.08% (7.5 mV) | r26, r25; r22 |
+| Setup at SS, every mode | slack >= 0 | +31.2 ps (sign-off); +30.8 ps (flow) | +18.4 ps (sign-off) | r26, r25, r23; r21 |
+| Hold at FF, every mode | slack >= 0 | +12.3 ps (sign-off); +12.4 ps (flow) | +12.8 ps (sign-off) | r26, r25, r23; r21 |
+| Slew, capacitance, fanout | within limits | pass | pass | r26, r25; r21 |
+| Timing with the top's wires on every reserved M7 track | slews, setup and hold met in every case | met: setup +14.5 ps, hold +11.8 ps with the clock couplings twice, +16.0 ps and +11.8 ps with the crossings twice too, other cases setup +22.7 ps at worst; no pin over its limit | met: setup +2.1 ps, hold +5.8 ps | `make reserved-coupling-2.0` r23, r26; r19 |
+| Outline, ports, pins, pin order, supply pins | release 1.2's | equal: 411 signal pins and the supply pins compared with release 1.2's final DEF and abstract; `frozen` passes | | r23, r26 |
 | Clock-trunk wire on M6 and M7 | >= 90% | 90.1% | 96.9% | `make layout-2.0` r23; r19 |
 | Block shapes on reserved M7 tracks | 0 | 0 in the routed DEF | 0 in the DEF and the abstract | r23; r19 |
 | SLVT cells | <= 25% | 0% | 0% | r23; r19 |
 | Port registers from the mean clock arrival | <= 30 ps | 16.0 ps | 8.4 ps | r23; r19 |
 | Router violations | 0 | 0 | 0 | r23; r21 |
-| Full-depth latency, sustained lookups | <= 25 cycles; >= 3200 | 22 cycles; 3393 | 22; 3393 | r25; r21 |
+| Full-depth latency, sustained lookups | <= 25 cycles; >= 3200 | 22 cycles; 3393 | 22; 3393 | r26, r25; r21 |
 | Synthesized cells | about 80,000 | 84,351 (660 clock gates, 21,886 flops) | 93,897 | r23; r21 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass at `--seed 4` (4 survivors in all) | pass at `--seed 3` | r25; r21 |
-| DRC, LVS, whole sign-off | SIGNOFF PASS | DRC pass in 456 windows of a fourth draw, LVS pass; SIGNOFF PASS, 29 checks, without the release bars | SIGNOFF PASS, 29 checks, release bars | r25; r21 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass at `--seed 4`: 99.0% lines, 98.1% branches, 26 of 30 and 20 of 20 | pass at `--seed 3` | r26; r21 |
+| DRC, LVS, whole sign-off | SIGNOFF PASS | DRC pass in 456 windows of a fourth draw, LVS pass; SIGNOFF PASS, 29 checks, release bars, clean checkout | SIGNOFF PASS, 29 checks, release bars | r26; r21 |
 
 ## Closed and open
 
@@ -60,20 +61,15 @@ window (run r22), the power plan and its review (the specification's
 section Power, the design review's rows P1 to P5 and Q1 to Q5), the RTL
 with the locked testbench passing on it, coverage and mutants at
 `--seed 4`, the clock gating testbench, equivalence of release 2.0's
-netlists with its RTL, and a layout inside release 1.2's outline with its
-pins that meets every reserved-track case (run r23) and passes its whole
-sign-off (run r25), drawing 111.0 mW on the window.
+netlists with its RTL, a layout inside release 1.2's outline with its pins
+that meets every reserved-track case (run r23), its views with their checks
+and the abstract's pins equal to release 1.2's, the rebuild of releases
+1.0 to 1.2 to their recorded DEF hashes, and `make signoff` from a clean
+checkout with the release bars, which gave `SIGNOFF PASS` with 29 checks
+and 111.0 mW on the window (run r26).
 
-Open (`signoff/pending` is empty, since no sign-off check failed on the
-final layout in run r25):
-
-- `make signoff` from a clean checkout, with the release bars, has not run,
-  so release 2.0 is not released. Its whole sign-off passed in the working
-  checkout without the release bars (run r25). Its views and their checks (`make views-2.0`, `make
-  check-views-2.0`) pass on the final layout, with 0 shapes on reserved
-  tracks in the abstract, and the abstract's 411 signal pins and 2 supply
-  pins with their 121 shapes equal release 1.2's (`make
-  abstract-pins-2.0`).
+Open: nothing stands in `signoff/pending`. The weaknesses below are known
+and not closed.
 
 Release 1.2, signed off by run r21, closed this: no request port accepts
 a transfer while its logic is in reset, whatever the width of the `rst_n`
@@ -249,6 +245,29 @@ It is a new implementation of changed RTL, not an ECO.
   design ([tools/README.rst](tools/README.rst)); the locked testbench and the
   clock gating testbench stand in.
 
+`make signoff` from a clean checkout of commit `5d397d7`, after `make
+signoff-record` on the same build, rebuilt release 2.0 and releases 1.0 to
+1.2, built the views of releases 2.0 and 1.2, ran the project's scripts and
+the whole sign-off of release 2.0 with the release bars and `--seed 4` (run
+r26, 86 minutes after the record run's 68). The release 2.0 final DEF it
+built is byte for byte the one of runs r23 and r25 (SHA-1
+`b480c90024cc7b6a627cb839c8be1326ddbd22de`), and every reserved-track case
+came out as in run r23. The clone had no locked copy of the limits beside
+it, so the lock check stood not applicable there; run alone in the working
+checkout (`--only lock`), it passed. Its last lines:
+
+```
+PASS  frozen       4 of 4 items passed, 465 s
+PASS  slack        36 of 36 items passed, 1059 s
+PASS  power        4 of 4 items passed, 1177 s
+PASS  ir           2 of 2 items passed, 1867 s
+PASS  mutants      2 of 2 items passed, 2025 s
+PASS  drc          3 of 3 items passed, 3409 s
+PASS  goals        4 of 4 items passed, 0 s
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS harare_lpm_2_0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+```
+
 Releases 1.0 to 1.2 stay buildable: `eco/release_1_2` patches give release
 1.2's RTL back in `build/release_1_2`, and `eco/release_1_0` takes that copy
 on to release 1.0, whose layout `make layout` rebuilds. `make release-hashes`
@@ -398,7 +417,11 @@ clone with an empty `HOME`; one of commit `cb6235d` took 25 minutes while
 sharing the machine with run r21.
 A CI rehearsal of commit `77edbec`, which builds release 2.0 alone, passed
 all 16 steps in 1,751 s (29 minutes) in a clean clone with an empty `HOME`
-while sharing the machine with a whole sign-off (run r25).
+while sharing the machine with a whole sign-off (run r25), and one of
+commit `a5186e7`, which adds the outcome testbench, passed all 17 steps in
+1,648 s (27 minutes) while sharing it with the record run of run r26.
+From an empty `build/`, `make signoff-record` took 68 minutes and `make
+signoff` 86 more, 57 of them the sign-off itself (run r26).
 Run one whole sign-off at a time: two beside other work ran the machine's
 47 GB out.
 
