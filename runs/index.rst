@@ -233,3 +233,11 @@ uncertainty, in ps. Area is the standard-cell and macro area reported by the sta
      - 0
      - 0 beyond stock rules
      - 123,854
+   * - `r27 <r27_drc_windows.rst>`_
+     - drc check alone on release 2.0's final layout at --seed 5 and --seed 6: both pass; 778 of 2,279 windows with r25's draw
+     - not timed
+     - not timed
+     - not timed
+     - as r25
+     - 0 beyond stock rules
+     - as r25

@@ -142,8 +142,10 @@ Weaknesses found and not closed:
   another draw (`--seed 2`) in runs r17 and r18, 660 windows between those
   two, and 456 of a third draw (`--seed 3`) in run r21, 264 of them among
   run r18's, so the last two draws cover 648. The first draw's list was
-  lost, so the count over all three is not known. The others were never
-  checked. The SRAMs are black
+  lost, so the count over all three is not known. On release 2.0, sign-off
+  drew 456 windows at `--seed 4` (runs r25 and r26) and the drc check alone
+  drew 456 more at each of `--seed 5` and `--seed 6` (run r27), 778 windows
+  in all; all three passed. The others were never checked. The SRAMs are black
   boxes in DRC and LVS, the kit has no LVS deck (metal and vias are traced
   to the cells' pins), the SRAMs' timing views are typical only, and one set
   of RC rules serves SS and FF (notes of runs r15 and r17).
@@ -238,7 +240,10 @@ It is a new implementation of changed RTL, not an ECO.
   clock. `make activity` counts the SRAM duty and every group's enable duty.
   `make power-window-2.0` holds the configuration's power window to the
   run's printed cycles. `make abstract-pins-2.0` compares the abstract's
-  pins and supply pins with release 1.2's.
+  pins and supply pins with release 1.2's. `make outcome` runs walks that
+  end with every status in every level and bank, and table reads with
+  every single and double codeword flip, and `make outcome-bad` shows it
+  failing on the two decoder survivors of the mutant draw.
 - **Equivalence.** Each netlist of release 2.0 is proved equal to its RTL.
   The equivalence tool cannot compare release 2.0 with release 1.2 at the
   ports, since it compares the SRAMs at their pins, whose clock is gated by
