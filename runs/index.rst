@@ -234,7 +234,7 @@ uncertainty, in ps. Area is the standard-cell and macro area reported by the sta
      - 0 beyond stock rules
      - 123,854
    * - `r27 <r27_drc_windows.rst>`_
-     - drc check alone on release 2.0's final layout at --seed 5 and --seed 6: both pass; 778 of 2,279 windows with r25's draw
+     - drc check alone on release 2.0's final layout at --seed 5 to --seed 8: all four pass; 1,008 of 2,279 windows with r25's draw
      - not timed
      - not timed
      - not timed

@@ -52,7 +52,7 @@ figures are the layout flow's own timing on extracted wires.
 | Full-depth latency, sustained lookups | <= 25 cycles; >= 3200 | 22 cycles; 3393 | 22; 3393 | r26, r25; r21 |
 | Synthesized cells | about 80,000 | 84,351 (660 clock gates, 21,886 flops) | 93,897 | r23; r21 |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass at `--seed 4`: 99.0% lines, 98.1% branches, 26 of 30 and 20 of 20 | pass at `--seed 3` | r26; r21 |
-| DRC, LVS, whole sign-off | SIGNOFF PASS | DRC pass in 456 windows of a fourth draw, LVS pass; SIGNOFF PASS, 29 checks, release bars, clean checkout | SIGNOFF PASS, 29 checks, release bars | r26; r21 |
+| DRC, LVS, whole sign-off | SIGNOFF PASS | DRC pass in 456 windows of a fourth draw and in 1,008 with four more draws, LVS pass; SIGNOFF PASS, 29 checks, release bars, clean checkout | SIGNOFF PASS, 29 checks, release bars | r26, r27; r21 |
 
 ## Closed and open
 
@@ -144,8 +144,8 @@ Weaknesses found and not closed:
   run r18's, so the last two draws cover 648. The first draw's list was
   lost, so the count over all three is not known. On release 2.0, sign-off
   drew 456 windows at `--seed 4` (runs r25 and r26) and the drc check alone
-  drew 456 more at each of `--seed 5` and `--seed 6` (run r27), 778 windows
-  in all; all three passed. The others were never checked. The SRAMs are black
+  drew 456 more at each of `--seed 5` to `--seed 8` (run r27), 1,008
+  windows in all; all five draws passed. The others were never checked. The SRAMs are black
   boxes in DRC and LVS, the kit has no LVS deck (metal and vias are traced
   to the cells' pins), the SRAMs' timing views are typical only, and one set
   of RC rules serves SS and FF (notes of runs r15 and r17).
