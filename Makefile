@@ -19,8 +19,8 @@ OPENROAD := openroad -no_init -no_splash -exit
 PYTHON := python3
 
 # Older releases' sources, given back in copies
-# rtl/, tb/ and design.json hold release 2.0, whose testbench is release 1.2's. Patches in eco/release_1_2 give
-# release 1.2's RTL and design.json back in RELEASE_1_2_SRC, and patches in eco/release_1_0 take that copy on to
+# rtl/, tb/ and design.json hold release 2.0. Patches in eco/release_1_2 give release 1.2's RTL, testbench and
+# design.json back in RELEASE_1_2_SRC, and patches in eco/release_1_0 take that copy on to
 # release 1.0 in RELEASE_1_0_SRC. Each copy's design.json names its own files. Release 1.1 changed no RTL.
 RELEASE_1_2_SRC := $(BUILD)/release_1_2
 RELEASE_1_0_SRC := $(BUILD)/release_1_0

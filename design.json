@@ -46,7 +46,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=ready_return"
     ]
   },
   "spec": "doc/plan.rst",

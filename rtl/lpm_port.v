@@ -45,7 +45,6 @@ module lpm_port #(
   reg [3:0] credit;
   reg [5:0] free_slots;
   reg pop_q;
-  reg retire_q;
 
   // Gate ready with both resets
   // The ready register can hold 1 in the first cycle of a reset, so the
@@ -57,8 +56,10 @@ module lpm_port #(
   wire accept = req_valid & req_ready;
 
   // Count credits and free slots after this cycle
+  // The retire input is the port's result valid register, so a slot counts
+  // free in the cycle in which its result is out, with no register between.
   wire [3:0] credit_after = credit + {3'd0, pop_q} - {3'd0, accept};
-  wire [5:0] free_after = free_slots + {5'd0, retire_q} - {5'd0, accept};
+  wire [5:0] free_after = free_slots + {5'd0, retire} - {5'd0, accept};
 
   always @(posedge clk) begin
     if (rst) begin
@@ -68,7 +69,6 @@ module lpm_port #(
       credit <= CREDIT_START;
       free_slots <= SLOTS;
       pop_q <= 1'b0;
-      retire_q <= 1'b0;
     end else begin
       ready <= (credit_after != 4'd0) & (free_after != 6'd0);
       request_valid <= accept;
@@ -76,7 +76,6 @@ module lpm_port #(
       credit <= credit_after;
       free_slots <= free_after;
       pop_q <= lane_pop;
-      retire_q <= retire;
     end
   end
 
