@@ -79,7 +79,7 @@ reason = "held request, loaded a pclk cycle before the request toggle flips and 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.answer_outcome", "u_cdc.answer_data", "u_cdc.answer_aborted"]
-reason = "held answer, loaded before the answer toggle flips and sampled on pclk once the synchronised answer toggle equals the request toggle"
+reason = "held answer, loaded at the same clk edge as the answer toggle, on exec_done or in core reset. The APB side takes it only on done, which comes from the second stage of the answer toggle's two-stage pclk synchroniser, so it is sampled at least a pclk period after its launch, and the clk to pclk max delay bounds its flight to 869.5 ps"
 
 # Release 1.2: the port ready reset ECO on the final layout of release 1.1
 # The gates that the ECO adds and the nets it reroutes are its own; every other cell stays where it stood.
