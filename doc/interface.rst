@@ -174,7 +174,8 @@ its requests were accepted. The order between ports is free.
 
 Without bank conflicts the result register is loaded at the 22nd rising edge
 of ``clk`` after the edge that accepted the request, whatever the depth of the
-walk. The limit is 25 cycles. With conflicts the latency grows, but no result
+walk. A table operation on a bank that the walk reads counts as a conflict.
+The limit is 25 cycles. With conflicts the latency grows, but no result
 is lost, duplicated or reordered.
 
 .. list-table::
@@ -205,8 +206,9 @@ is lost, duplicated or reordered.
 
 With even placement of the table (see `Bank conflicts`_) the four ports
 together sustain at least 3.2 lookups a cycle at ``BANKS`` = 6, the size that
-is built. The testbench's ``workload`` run measures 3393 lookups per 1000
-cycles.
+is built. The testbench's ``workload`` run, with saturated ports, full-depth
+walks and a uniformly drawn bank at every level, measures 3400 lookups per
+1000 cycles over 4,000 cycles.
 
 Table format
 ============
@@ -436,7 +438,9 @@ For example, index 0x105 of bank 3 at level 1 is at 0x026414.
 Root ``bank`` and ``base`` and the table entries have no defined value until
 they are written. Write every entry that a valid root pointer can reach before
 you set that pointer's ``valid`` bit, because an entry that was never written
-can read with any value and any ECC outcome.
+can read with any value and any ECC outcome. Only a lookup that reads an
+entry that was never written is affected. It can return any status and next
+hop, and its read can count as an error.
 
 Error detection
 ---------------
@@ -458,8 +462,8 @@ snapshot can miss the errors of the last few cycles before it. What you can
 rely on is that an ``ERR_COUNT`` read includes, and an ``ERR_CLEAR`` write
 clears, the errors of every walk whose result left the block and of every
 table read that completed before the access started. The errors of a walk
-still in flight when the access starts can be counted before it or after
-it.
+still in flight when the access starts, or accepted while it is in progress,
+can be counted before it or after it.
 
 ``TABLE_ECC`` is updated by every table read that completes without
 ``pslverr``.
@@ -578,7 +582,9 @@ Reset
 =====
 
 Each reset is synchronised in its own clock domain, and the logic behind it
-resets synchronously, so its clock must run while the reset is asserted. A
+resets synchronously, so its clock must run while the reset is asserted.
+``pclk`` can stop while no APB access is in progress and ``presetn`` is high.
+After power-up the two resets can be asserted and released in any order. A
 reset of one domain alone leaves the other working as described below. No port
 accepts a transfer while the logic behind it is in reset.
 
@@ -645,13 +651,17 @@ Operations during a core reset
 ------------------------------
 
 The APB side sees the core's reset through a two-stage synchroniser on
-``pclk``, so it sees the reset a few ``pclk`` cycles late.
+``pclk``. It sees the core in reset from the second or third rising edge of
+``pclk`` after the core logic enters reset until the second or third after it
+leaves.
 
 * A core access that starts while the APB side sees the core in reset fails in
   its first access cycle. Nothing is sent to the core.
 * A core access that has not been answered when the core enters reset, or
   that reaches the core while it is in reset, ends with ``pslverr`` and
-  ``prdata`` = 0. An aborted table or root write may or may not have been
+  ``prdata`` = 0, unless its request reaches the core only after the core has
+  left reset. It then completes normally, and a write takes effect after the
+  reset, so a root pointer written that way is valid. An aborted table or root write may or may not have been
   written. If it was, the whole entry was written, never part of it.
 * A core access that starts within four ``pclk`` cycles after ``rst_n`` rises
   either fails without effect or completes normally. Retry it if it fails.
@@ -690,7 +700,8 @@ the APB logic and holds ``pready`` at 0.
   read found may be counted.
 * No table entry or root pointer changes because of the reset.
 
-An access that starts in the first ``pclk`` cycle after ``presetn`` rises is
-held with wait states until the APB side has left reset. A core access then
-waits further, until the clock crossing has been quiet for four ``pclk``
-cycles, and completes normally.
+An access that starts before the APB side has left reset, up to the third
+rising edge of ``pclk`` after ``presetn`` rises, is held with wait states until
+it has. A core access then waits until the clock crossing has been quiet for
+four ``pclk`` cycles. It then completes normally, or fails with ``pslverr``
+while the APB side sees the core in reset.
