@@ -46,8 +46,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=ready_return"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

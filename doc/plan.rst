@@ -1225,8 +1225,8 @@ Verification
 The testbench is self-checking and written from the Harare-LPM Interface. It
 programs the table over APB only, checks every result against a reference
 model of the walk, and checks every cycle the values given in the Harare-LPM
-Interface, section Outputs when idle. The thirteen runs together take about
-two minutes.
+Interface, section Outputs when idle. The twelve runs together take about two
+minutes.
 
 .. list-table::
    :header-rows: 1
@@ -1242,7 +1242,10 @@ two minutes.
      - One conflict-free full-depth walk at a time, prints ``FIGURE
        full_depth_latency_cycles``, limit 25
    * - ``mixed``
-     - Walks ending at every level with bank conflicts on saturated ports
+     - Walks ending at every level with bank conflicts on saturated ports,
+       then ports that meet only in one level-4 bank, saturated so that each
+       is held by a full reorder buffer: at every result that frees a slot,
+       ``req_ready`` must be 1 at the next edge
    * - ``hotbank``
      - All ports on one level-0 array: one lookup a cycle, nothing lost or
        reordered, every port served
@@ -1262,10 +1265,6 @@ two minutes.
        hot-bank traffic
    * - ``random``
      - Random tables, traffic and APB reads
-   * - ``ready_return``
-     - Ports that meet only in one level-4 bank, saturated so that each is
-       held by a full reorder buffer: at every result that frees a slot,
-       ``req_ready`` must be 1 at the next edge
 
 Release 1.1 signs off with a wider testbench, patched into a copy of the one
 above (``eco/bench.patch``), since its sign-off draws other mutants. It adds
