@@ -366,6 +366,34 @@ proc room_to_grow {inst master} {
   return 1
 }
 
+# Find the shift to the left that lets a cell take a wider master with its right edge kept, or -1
+# Only where asked, as in release 2.0, since the cells of release 1.0 stay where they stand in release 1.1.
+proc room_to_grow_left {inst master} {
+  if {!$::keep_trunk_layers} {
+    return -1
+  }
+  set box [$inst getBBox]
+  set shift [expr {[$master getWidth] - [$box dx]}]
+  set low [expr {[$box xMin] - $shift}]
+  set high [$box xMin]
+  if {$low < [[$::block getCoreArea] xMin]} {
+    return -1
+  }
+  foreach other [expr {[dict exists $::row_boxes [$box yMin]] ? [dict get $::row_boxes [$box yMin]] : {}}] {
+    lassign $other other_low other_high name
+    if {$name ne [$inst getName] && $other_low < $high && $other_high > $low} {
+      return -1
+    }
+  }
+  foreach blocked $::blocked_boxes {
+    lassign $blocked x0 y0 x1 y1
+    if {$x0 < $high && $x1 > $low && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+      return -1
+    }
+  }
+  return $shift
+}
+
 # Give a cell the largest size of its family that fits where it stands, and return the new master or nothing
 proc grow_cell {inst} {
   set master_name [[$inst getMaster] getName]
@@ -378,10 +406,15 @@ proc grow_cell {inst} {
     }
     for {set larger [expr {[llength $family] - 1}]} {$larger > $index} {incr larger -1} {
       set master [[ord::get_db] findMaster [lindex $family $larger]]
-      if {[room_to_grow $inst $master]} {
+      set shift [expr {[room_to_grow $inst $master] ? 0 : [room_to_grow_left $inst $master]}]
+      if {$shift >= 0} {
         set held [$inst isDoNotTouch]
         $inst setDoNotTouch 0
         replace_cell [$inst getName] [$master getName]
+        if {$shift > 0} {
+          lassign [$inst getLocation] x y
+          $inst setLocation [expr {$x - $shift}] $y
+        }
         $inst setDoNotTouch $held
         dict lappend ::row_boxes [[$inst getBBox] yMin] [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [$inst getName]]
         return [$master getName]
@@ -389,6 +422,54 @@ proc grow_cell {inst} {
     }
   }
   return ""
+}
+
+# Give a net's over-aim loads a copy of its driver, placed beside it, and return the change
+# The copy keeps the loads' stage count and the net's layers. Only the driver's input net gains a load.
+set copy_count 0
+proc copy_driver {net driver_inst pins} {
+  set name clock_copy_$::copy_count
+  incr ::copy_count
+  set copy [odb::dbInst_create $::block [$driver_inst getMaster] $name]
+  lassign [$driver_inst getLocation] x y
+  $copy setOrient [$driver_inst getOrient]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  set input_net [[$driver_inst findITerm A] getNet]
+  set net_held [list [$input_net isDoNotTouch] [$net isDoNotTouch]]
+  $input_net setDoNotTouch 0
+  $net setDoNotTouch 0
+  [$copy findITerm A] connect $input_net
+  set copy_net [odb::dbNet_create $::block ${name}_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm Y] connect $copy_net
+
+  # Move the loads, with the hold on them lifted for the move alone, as on the SRAM clock chains
+  set moved 0
+  foreach pin $pins {
+    lassign $pin pin_name slew is_output
+    if {$is_output} {
+      continue
+    }
+    set load [$::block findInst [get_name [get_cells -of_objects [get_pins $pin_name]]]]
+    set iterm [$load findITerm [lindex [split $pin_name /] end]]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $copy_net
+    $load setDoNotTouch $held
+    incr moved
+  }
+  $input_net setDoNotTouch [lindex $net_held 0]
+  $net setDoNotTouch [lindex $net_held 1]
+  $copy_net setDoNotTouch [lindex $net_held 1]
+  foreach changed [list $net $input_net] {
+    if {[$changed getWire] ne "NULL"} {
+      odb::dbWire_destroy [$changed getWire]
+    }
+  }
+  eco_keep_layers [get_nets [list [$net getName] [$copy_net getName]]] {*}[split $::trunk_layers -]
+  return [format "%s: %d loads to %s, a copy of %s" [$net getName] $moved $name [$driver_inst getName]]
 }
 
 # Mend the clock nets over their aim
@@ -443,9 +524,25 @@ proc mend_clock_nets {over} {
     set load_count [expr {[llength [$net getITerms]] - 1}]
     set load_over [llength [lsearch -all -exact -index 2 $pins 0]]
     set keep_trunk [expr {$::keep_trunk_layers && $load_over == $load_count && [trunk_net $net]}]
+    # Where asked, a trunk riser whose driver is at its largest gives its over-aim loads a copy of the driver
+    # Taking it below M7 would slow it on M5, and a buffer would put those loads a stage behind the others.
+    if {$::keep_trunk_layers && !$keep_trunk && $m7 >= $::riser_length && $load_over < $load_count &&
+        [trunk_net $net]} {
+      lappend changes [copy_driver $net $driver_inst $pins]
+      continue
+    }
+
+    # Where asked, a trunk net taken below M7 keeps M6 for its runs along M6, so that only its runs across leave the
+    # trunk layers.
     if {!$keep_trunk && $m7 >= $::lower_length && ($m7 < $::riser_length || $load_over < $load_count)} {
       $net setDoNotTouch 0
-      eco_keep_layers [get_nets $net_name] $clock_bottom [$below getName]
+      set bottom $clock_bottom
+      set top [$below getName]
+      if {$::keep_trunk_layers && [trunk_net $net]} {
+        set bottom [$below getName]
+        set top [lindex [split $::trunk_layers -] 0]
+      }
+      eco_keep_layers [get_nets $net_name] $bottom $top
       odb::dbWire_destroy [$net getWire]
       lappend changes [format "%s: below %s (M7 %.1f um)" $net_name $::reserved_layer $m7]
       continue

@@ -118,6 +118,24 @@ if {[llength $leaf_drivers] == 0} {
   error "clk has no leaf drivers"
 }
 
+# Count the buffers from the clk port to each net of its tree, and the driver of each net
+set net_depth [dict create]
+set depth_nets [dict create]
+set queue [list [list [[$block findBTerm clk] getNet] 0]]
+while {[llength $queue] > 0} {
+  lassign [lindex $queue 0] net depth
+  set queue [lrange $queue 1 end]
+  dict set net_depth [$net getName] $depth
+  dict lappend depth_nets $depth $net
+  foreach iterm [$net getITerms] {
+    set output [[$iterm getInst] findITerm Y]
+    if {![$iterm isOutputSignal] && [regexp $buffer_pattern [[[$iterm getInst] getMaster] getName]] &&
+        $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend queue [list [$output getNet] [expr {$depth + 1}]]
+    }
+  }
+}
+
 proc add_clock_buffer {name x y input_net {master_name ""}} {
   # Place a tree buffer on input_net and return the net that it drives
   if {$master_name eq ""} {
@@ -147,6 +165,7 @@ set band_step [expr {round(2.0 * $dbu)}]
 set channel_step [expr {round(5.0 * $dbu)}]
 set sram_drivers {}
 set index 0
+set chains {}
 foreach group $groups {
   set members [lindex $group 2]
   set x 0
@@ -198,6 +217,55 @@ foreach group $groups {
       }
     }
   }
+  lappend chains [list $index $x $y $mouth_y $members $feed_net $gated]
+  incr index
+}
+
+# Start every chain of clock gates at the depth that most of them found, on the net there nearest the mouth
+# The chains then have the same stage count from the root. A chain two levels above its nearest leaves can start a
+# level higher than the rest, on a net that spans a fifth of the die, and such a mouth at the far end missed the
+# 70 ps limit by 35 ps with the tracks empty.
+set depth_count [dict create]
+foreach chain $chains {
+  lassign $chain index x y mouth_y members feed_net gated
+  if {$gated} {
+    dict incr depth_count [dict get $net_depth [$feed_net getName]]
+  }
+}
+set common_depth ""
+dict for {depth count} $depth_count {
+  if {$common_depth eq "" || $count > [dict get $depth_count $common_depth]} {
+    set common_depth $depth
+  }
+}
+if {$common_depth ne ""} {
+  puts "cts: chains of clock gates start at depth $common_depth, where [dict get $depth_count $common_depth] of\
+    [llength $chains] chains found their feed"
+}
+set placed_chains {}
+foreach chain $chains {
+  lassign $chain index x y mouth_y members feed_net gated
+  if {$gated} {
+    set feed_distance ""
+    foreach candidate [dict get $depth_nets $common_depth] {
+      foreach iterm [$candidate getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        lassign [centre [[$iterm getInst] getBBox]] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $mouth_y)}]
+        if {$feed_distance eq "" || $distance < $feed_distance} {
+          set feed_net $candidate
+          set feed_distance $distance
+        }
+      }
+    }
+  }
+  lappend placed_chains [list $index $x $y $mouth_y $members $feed_net $gated]
+}
+
+foreach chain $placed_chains {
+  lassign $chain index x y mouth_y members feed_net gated
 
   # Lay the chain from the mouth to the outer end
   set net [add_clock_buffer sram_clock_mouth_$index $x $mouth_y $feed_net]
@@ -232,7 +300,6 @@ foreach group $groups {
   }
   puts [format "cts: SRAM clock chain %d at x = %.1f um for %d macros, fed from %s" $index \
     [expr {double($x) / $dbu}] [llength $members] [$feed_net getName]]
-  incr index
 }
 
 # Put each root buffer at its clock pin
