@@ -16,6 +16,7 @@ PIN_FILE ?=
 export BANKS DIE_STEPS THREADS FLOW_DIR NETLIST SDC LIBERTY_DIR PIN_FILE
 
 OPENROAD := openroad -no_init -no_splash -exit
+STA := sta -no_init -no_splash -threads 2 -exit
 PYTHON := python3
 
 # Older releases' sources, given back in copies
@@ -152,7 +153,10 @@ define write_views
 done
 @for corner in ss ff; do for mode in func shift; do \
   echo "views: $$mode constraints at $$corner"; \
-  FLOW_DIR=$(1) VIEWS_DIR=$(2) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(PNR) $(PNR_FLAGS) \
+  FLOW_DIR=$(1) VIEWS_DIR=$(2) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(STA) $(3)/views_reference.tcl \
+    > $(2)/reference_$${mode}_$$corner.log 2>&1 || { tail -n 20 $(2)/reference_$${mode}_$$corner.log; exit 1; }; \
+  FLOW_DIR=$(1) VIEWS_DIR=$(2) VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+    VIEW_REFERENCE_FILE=$(2)/reference_$${mode}_$$corner.txt $(PNR) $(PNR_FLAGS) \
     -log $(2)/sdc_$${mode}_$$corner.log $(3)/views_sdc.tcl > /dev/null || \
     { tail -n 20 $(2)/sdc_$${mode}_$$corner.log; exit 1; }; \
 done; done

@@ -39,6 +39,18 @@ foreach name {core_period scan_enable request_budget result_budget} {
 # Find each clock's reference register and its arrivals
 # The layout tool can pick another register near the mean than the sign-off timer does, so checks/views_constraints.tcl
 # times these numbers against the block's own constraints in that timer.
+# Where the sign-off timer's pick is given (flow/views_reference.tcl), that register is taken instead.
+set reference_pins [dict create]
+set reference_file [setting_from_env VIEW_REFERENCE_FILE ""]
+if {$reference_file ne ""} {
+  set channel [open $reference_file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(\S+) (\S+)$} $line -> clock_name pin_name]} {
+      dict set reference_pins $clock_name $pin_name
+    }
+  }
+  close $channel
+}
 proc reference_arrival {clock} {
   set words [at_mean_arrival $clock]
   set at [lsearch -exact $words -reference_pin]
@@ -46,6 +58,13 @@ proc reference_arrival {clock} {
     error "$clock has no reference register: $words"
   }
   set pin [lindex $words $at+1]
+  if {[dict exists $::reference_pins $clock]} {
+    set name [dict get $::reference_pins $clock]
+    set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $name]]
+    if {[llength $pin] != 1} {
+      error "reference register pin $name of $clock not found"
+    }
+  }
   with_output_to_variable text [list report_arrival -digits 3 $pin]
   if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
     error "no rising arrival of $clock at [get_full_name $pin]: $text"
