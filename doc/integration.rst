@@ -169,24 +169,24 @@ the sustained lookups of the ``workload`` run, where each macro draws about
 a macro, and a bank cannot be busy less at the required throughput. When the
 table is being written and the lookups are idle the block draws less. Release
 1.2's figures are given beside it for comparison. Release 2.0's figures come
-from the whole sign-off of its final layout (run r25), which the release
-run from a clean checkout repeated (run r26).
+from the whole sign-off of its layout with the ready mend (run r29). The
+whole-run figure is the first layout's (run r25), not measured again.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
    * - Item at TT, traffic window of ``workload``
-     - Release 2.0 (runs r25, r26)
+     - Release 2.0 (run r29)
      - Release 1.2 (run r22)
    * - Block power at 1.15 GHz
-     - 111.0 mW
+     - 108.5 mW
      - 172.2 mW
    * - Of it in the 30 SRAMs
      - 57.2 mW
      - 97.8 mW
    * - Static IR drop, worst rail, from the M9 pins
-     - 0.86% of 0.63 V (6.0 mV)
+     - 0.53% of the TT supply (3.7 mV)
      - 1.08% of 0.63 V (7.5 mV)
    * - Block power on the whole run, mostly table writes
      - 48.9 mW
@@ -242,9 +242,10 @@ reserved tracks the ``clk`` arrivals at SS are 29 to 53 ps later, and 73 to
      - 139.3
 
 Release 2.0 has a new tree, with gates on most register groups and on every
-SRAM. Its final stage, before the views, gives 456.9 ps at SS and 282.4 ps at
-FF at the registers, and 503.3 ps and 319.3 ps at the SRAM clock pins (run
-r23). Take its views' figures once they are built.
+SRAM. On its layout with the ready mend the layout report
+(``checks/clock_skew.py``) gives a mean arrival of 445.2 ps at SS and
+277.1 ps at FF at the registers, and 478.3 ps and 303.7 ps at the SRAM clock
+pins (run r28). Take its views' figures for the top's balance.
 
 The block's own constraints take one register whose arrival lies nearest the
 mean as the reference of every port budget. The hand-off constraints write

@@ -767,7 +767,11 @@ The tree is built for the registers only. The SRAM clock pins are taken off
 the tree before it is built, and each channel then gets a branch of its own.
 The branch has a buffer at the channel's mouth, a repeater halfway up the M7
 riser and one driver for each macro at the row's outer end. It is fed from one
-tree level above the nearest leaf driver.
+tree level above the nearest leaf driver. In release 2.0 the branch has two
+repeaters and ends in the SRAM gates. Every branch then starts at the tree
+depth that most branches reach two levels above their nearest leaf driver, on
+the net at that depth whose driver is nearest the mouth, so that the branches
+have equal stage counts and no mouth hangs at the far end of a wide net.
 
 Everything from the root through the last buffer level above the leaf drivers
 is trunk, and at least 90% of the trunk wire must lie on M6 and M7. The trunks
@@ -1036,16 +1040,16 @@ and the multiplexers, the least certain lines. Over the whole run the SRAM
 cut alone is about 80 mW. The SRAM figures rest on a typical-only view and
 are estimates.
 
-Sign-off measured 111.0 mW on the window for release 2.0's final layout
-(run r25, and the release run r26 from a clean checkout), 64.5% of release
-1.2's: the macros 57.2 mW, the clock network
-15.2 mW, sequential cells 17.8 mW and combinational cells 20.8 mW. The lane
-queue spare entries kept 2.5 mW and the reorder buffer slots 0.6 mW, above
-the estimate, for the data term above. The static IR drop fell to 0.86%.
+Sign-off measured 108.5 mW on the window for release 2.0's layout with the
+ready mend (run r29), 63.0% of release 1.2's: the macros 57.2 mW, the clock
+network 13.3 mW, sequential cells 17.6 mW and combinational cells 20.4 mW.
+The lane queue spare entries kept 2.5 mW and the reorder buffer slots
+0.6 mW, above the estimate, for the data term above. The static IR drop fell
+to 0.53%.
 
 Static IR drop is taken at the window's power. Every macro draws more than
-the requirements' 1.5 mW in the window (1.83 mW at the lowest bank duty of
-0.539), so no macro needs a floor in the IR check. The drop falls with the
+the requirements' 1.5 mW in the window (1.84 mW for the lowest macro, at a
+bank duty of 0.549, run r29), so no macro needs a floor in the IR check. The drop falls with the
 power, from release 1.2's 1.08% on the window.
 
 Clock tree of the gates
@@ -1062,12 +1066,14 @@ pin is a leaf net, SRAM gates included, and the trunk ends at the last
 buffer level above it.
 
 The SRAM gates take the place of the leaf drivers of release 1.2 at the
-same level of the channel chain. The gate's delay and its larger clock pin
-(5.75 fF against a buffer's 1.12 fF) leave the macro clock about as late
-after the register mean as release 1.2's behind its buffer, so the read data
-flight keeps its launch edge. The table compares the final layouts of both
+same level of the channel chain, with a gate delay and a larger clock pin
+(5.75 fF against a buffer's 1.12 fF). With every chain at one tree depth,
+the macro clock comes about half as late after the register mean as release
+1.2's behind its buffer, so the read data launch earlier against the
+registers that capture them. The table compares the final layouts of both
 releases from the same layout report (``checks/clock_skew.py``), before
-release 2.0's clock coupling stage. Delays are in ps from the clock pin.
+release 2.0's clock coupling stage, for release 2.0's layout with the ready
+mend (run r28). Delays are in ps from the clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -1080,19 +1086,19 @@ release 2.0's clock coupling stage. Delays are in ps from the clock pin.
      - 2.0 FF
    * - Registers
      - 439.5
-     - 414.7
+     - 407.0
      - 276.4
-     - 259.0
+     - 254.6
    * - SRAM clock pins
      - 494.6
-     - 466.4
+     - 434.3
      - 313.1
-     - 297.1
+     - 276.9
    * - SRAM after registers
      - 55.1
-     - 51.7
+     - 27.3
      - 36.7
-     - 38.1 The clock coupling repair of release 1.1 runs as a stage of
+     - 22.3 The clock coupling repair of release 1.1 runs as a stage of
 the flow, and every reserved-track case is judged on the routed database,
 with the clock couplings counted twice. Cell swaps from LVT to RVT and cut
 repeaters are judged there too, never at placement, which sees no coupling.

@@ -241,3 +241,19 @@ uncertainty, in ps. Area is the standard-cell and macro area reported by the sta
      - as r25
      - 0 beyond stock rules
      - as r25
+   * - `r28 <r28_ready_mend_layout.rst>`_
+     - release 2.0 laid out again with the ready mend: five layouts, the fifth with every SRAM chain at one tree depth; every reserved-track case met
+     - +25.4 (flow); +26.2 with clock couplings twice
+     - 0
+     - +13.7 (flow); +10.2 with clock couplings twice
+     - 0
+     - 0 router violations
+     - 123,450
+   * - `r29 <r29_ready_mend_signoff.rst>`_
+     - whole sign-off of the layout with the ready mend in the working checkout (--seed 4), record run then release run: 26 checks passed, routing, drc, record and goals not ended when written, 108.5 mW on the window
+     - +44.6
+     - 0
+     - +12.8 (FF)
+     - 0
+     - not ended
+     - 123,450

@@ -30,20 +30,20 @@ harare_lpm_1_2,synth_cells,93897
 harare_lpm_1_2,timed_endpoints,91140
 harare_lpm_1_2,wire_length_um,967792
 harare_lpm_2_0,bench_full_depth_latency_cycles,22
-harare_lpm_2_0,bench_lookups_per_kcycle,3393
-harare_lpm_2_0,cell_area_um2,21392.9
+harare_lpm_2_0,bench_lookups_per_kcycle,3400
+harare_lpm_2_0,cell_area_um2,20988.2
 harare_lpm_2_0,core_area_um2,219041
 harare_lpm_2_0,die_area_um2,223128
 harare_lpm_2_0,excepted_endpoints,400
 harare_lpm_2_0,exceptions,7
-harare_lpm_2_0,hold_slack_ns,0.012317
+harare_lpm_2_0,hold_slack_ns,0.012763
 harare_lpm_2_0,max_delays_ns,0.8695
 harare_lpm_2_0,period_ns,0.8695
-harare_lpm_2_0,power_mw,111.021
-harare_lpm_2_0,setup_slack_ns,0.031242
-harare_lpm_2_0,synth_cells,84351
-harare_lpm_2_0,timed_endpoints,91120
-harare_lpm_2_0,wire_length_um,964382
+harare_lpm_2_0,power_mw,108.529
+harare_lpm_2_0,setup_slack_ns,0.044581
+harare_lpm_2_0,synth_cells,84425
+harare_lpm_2_0,timed_endpoints,91104
+harare_lpm_2_0,wire_length_um,940914
 harare_lpm_eco,bench_full_depth_latency_cycles,22
 harare_lpm_eco,bench_lookups_per_kcycle,3393
 harare_lpm_eco,cell_area_um2,21876.5

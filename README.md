@@ -12,64 +12,72 @@ synthesis.
 
 ![Routed layout, 527.04 x 423.36 um](doc/layout.png)
 
-**Status: release 2.0 is signed off.** `make signoff` from a clean
-checkout of commit `5d397d7` gave `SIGNOFF PASS` with 29 checks, with the
-release bars and `--seed 4` (run r26). Release 2.0 gates the clocks of the
-30 SRAMs and of the register groups that load rarely, with the function,
-outline, pins and reserved tracks of release 1.2. On the `workload` run's
-traffic window it draws 111.0 mW against release 1.2's 172.2 mW, 64.5%,
-under the goal of three quarters, and 48.9 mW against 152.9 mW on the whole
-run. Every reserved-track case is met (runs r23 and r26). `make signoff-1.2`
-rebuilds and signs release 1.2 off as run r21 did, and `make signoff-1.1`
-and `make signoff-1.0` the earlier releases.
+**Status: release 2.0 is not yet signed off again.** Release 2.0 gates the clocks of
+the 30 SRAMs and of the register groups that load rarely, with the
+function, outline, pins and reserved tracks of release 1.2. Its ports count
+a freed reorder buffer slot in the cycle in which the result is out, so
+`req{p}_ready` returns at the edge after a result leaves a full reorder
+buffer, and the block was laid out again for that (run r28). The whole
+sign-off of that layout in the working checkout, with the release bars and
+`--seed 4` (run r29), had not ended when this was written: 26 checks had
+passed and none had failed, and routing, drc, record and goals were still
+running. On the `workload`
+run's traffic window it draws 108.5 mW against release 1.2's 172.2 mW,
+63.0%, under the goal of three quarters. The whole-run power was not
+measured again on this layout (48.9 mW on the first, run r25). Every reserved-track case is met (run r28). The first layout
+of release 2.0, before the ready mend, was signed off from a clean checkout
+in run r26; its scripts and figures stand at commit `9909e4e`. `make
+signoff-1.2` rebuilds and signs release 1.2 off as run r21 did, and `make
+signoff-1.1` and `make signoff-1.0` the earlier releases.
 
 ## Targets and results
 
-Release 2.0 figures come from its layout (`make layout-2.0`, run r23), the
-whole sign-off of that layout in the working checkout (run r25, commit
-`f41be5b`) and the release run from a clean checkout of commit `5d397d7`
-(run r26), which rebuilt the same final DEF and gave the same figures.
-Release 1.2 figures come from its sign-off (run r21) and its window power
-(run r22). "Flow"
-figures are the layout flow's own timing on extracted wires.
+Release 2.0 figures come from its layout with the ready mend (`make
+layout-2.0` and `make reserved-coupling-2.0`, run r28) and the whole
+sign-off of that layout in the working checkout (`make signoff-record`'s
+checks and then the release run, run r29). Release 1.2
+figures come from its sign-off (run r21) and its window power (run r22).
+"Flow" figures are the layout flow's own timing on extracted wires.
 
 | Target | Limit | Release 2.0 | Release 1.2 | Runs (2.0; 1.2) |
 | --- | --- | --- | --- | --- |
-| Power at TT, traffic window of `workload` | at most 129.1 mW (three quarters of 1.2) | 111.0 mW: macros 57.2, clock 15.2, sequential 17.8, combinational 20.8 | 172.2 mW: macros 97.8, clock 19.1, sequential 33.8, combinational 21.5 | r26, r25; r22 |
-| Power at TT, whole `workload` run | reported | 48.9 mW: macros 16.2, clock 13.1, sequential 12.3, combinational 7.3 | 152.9 mW | r25; r20, r22 |
-| SRAM duty, window (whole run) | reported | 0.560 (0.130), 1.91 mW a macro in the window, 0.54 mW over the run | the same duty, every macro clocked: 3.26 mW a macro | `make activity`, r25; r22 |
-| Static IR drop, worst rail, window power | <= 3% | 0.86% (6.0 mV) | 1.08% (7.5 mV) | r26, r25; r22 |
-| Setup at SS, every mode | slack >= 0 | +31.2 ps (sign-off); +30.8 ps (flow) | +18.4 ps (sign-off) | r26, r25, r23; r21 |
-| Hold at FF, every mode | slack >= 0 | +12.3 ps (sign-off); +12.4 ps (flow) | +12.8 ps (sign-off) | r26, r25, r23; r21 |
-| Slew, capacitance, fanout | within limits | pass | pass | r26, r25; r21 |
-| Timing with the top's wires on every reserved M7 track | slews, setup and hold met in every case | met: setup +14.5 ps, hold +11.8 ps with the clock couplings twice, +16.0 ps and +11.8 ps with the crossings twice too, other cases setup +22.7 ps at worst; no pin over its limit | met: setup +2.1 ps, hold +5.8 ps | `make reserved-coupling-2.0` r23, r26; r19 |
-| Outline, ports, pins, pin order, supply pins | release 1.2's | equal: 411 signal pins and the supply pins compared with release 1.2's final DEF and abstract; `frozen` passes | | r23, r26 |
-| Clock-trunk wire on M6 and M7 | >= 90% | 90.1% | 96.9% | `make layout-2.0` r23; r19 |
-| Block shapes on reserved M7 tracks | 0 | 0 in the routed DEF | 0 in the DEF and the abstract | r23; r19 |
-| SLVT cells | <= 25% | 0% | 0% | r23; r19 |
-| Port registers from the mean clock arrival | <= 30 ps | 16.0 ps | 8.4 ps | r23; r19 |
-| Router violations | 0 | 0 | 0 | r23; r21 |
-| Full-depth latency, sustained lookups | <= 25 cycles; >= 3200 | 22 cycles; 3393 | 22; 3393 | r26, r25; r21 |
-| Synthesized cells | about 80,000 | 84,351 (660 clock gates, 21,886 flops) | 93,897 | r23; r21 |
+| Power at TT, traffic window of `workload` | at most 129.1 mW (three quarters of 1.2) | 108.5 mW: macros 57.2, clock 13.3, sequential 17.6, combinational 20.4 | 172.2 mW: macros 97.8, clock 19.1, sequential 33.8, combinational 21.5 | r29; r22 |
+| Power at TT, whole `workload` run | reported | not measured on this layout; 48.9 mW on the first layout | 152.9 mW | r25; r20, r22 |
+| SRAM duty, window (whole run) | reported | 0.563 (0.131), 1.91 mW a macro in the window | the same duty, every macro clocked: 3.26 mW a macro | `make activity`, r29; r22 |
+| Static IR drop, worst rail, window power | <= 3% | 0.53% (3.7 mV) | 1.08% (7.5 mV) | r29; r22 |
+| Setup at SS, every mode | slack >= 0 | +44.6 ps (sign-off); +25.4 ps (flow) | +18.4 ps (sign-off) | r29, r28; r21 |
+| Hold at FF, every mode | slack >= 0 | +12.8 ps (sign-off); +13.7 ps (flow) | +12.8 ps (sign-off) | r29, r28; r21 |
+| Slew, capacitance, fanout | within limits | pass | pass | r29; r21 |
+| Timing with the top's wires on every reserved M7 track | slews, setup and hold met in every case | met: setup +26.2 ps, hold +10.2 ps with the clock couplings twice, +23.8 ps and +10.7 ps with the crossings twice too, other cases setup +34.7 ps at worst; no pin over its limit | met: setup +2.1 ps, hold +5.8 ps | `make reserved-coupling-2.0` r28; r19 |
+| Outline, ports, pins, pin order, supply pins | release 1.2's | equal: 411 signal pins and the supply pins compared with release 1.2's final DEF and abstract; `frozen` passes | | r28, r29 |
+| Clock-trunk wire on M6 and M7 | >= 90% | 91.6% | 96.9% | `make layout-2.0` r28; r19 |
+| Block shapes on reserved M7 tracks | 0 | 0 in the routed DEF and the abstract | 0 in the DEF and the abstract | r28; r19 |
+| SLVT cells | <= 25% | 0% | 0% | r28; r19 |
+| Port registers from the mean clock arrival | <= 30 ps | 21.4 ps | 8.4 ps | r28; r19 |
+| Router violations | 0 | 0 | 0 | r28; r21 |
+| Full-depth latency, sustained lookups | <= 25 cycles; >= 3200 | 22 cycles; 3400 | 22; 3393 | r29; r21 |
+| Synthesized cells | about 80,000 | 84,425 (660 clock gates, 21,882 flops) | 93,897 | r29; r21 |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass at `--seed 4`: 99.0% lines, 98.1% branches, 26 of 30 and 20 of 20 | pass at `--seed 3` | r26; r21 |
-| DRC, LVS, whole sign-off | SIGNOFF PASS | DRC pass in 456 windows of a fourth draw and in 1,008 with four more draws, LVS pass; SIGNOFF PASS, 29 checks, release bars, clean checkout | SIGNOFF PASS, 29 checks, release bars | r26, r27; r21 |
+| DRC, LVS, whole sign-off | SIGNOFF PASS | LVS pass; DRC and the verdict of the release run not yet seen | SIGNOFF PASS, 29 checks, release bars | r29; r21 |
 
 ## Closed and open
 
 Closed for release 2.0: the measurement of release 1.2 on the traffic
 window (run r22), the power plan and its review (the specification's
 section Power, the design review's rows P1 to P5 and Q1 to Q5), the RTL
-with the locked testbench passing on it, coverage and mutants at
-`--seed 4`, the clock gating testbench, equivalence of release 2.0's
-netlists with its RTL, a layout inside release 1.2's outline with its pins
-that meets every reserved-track case (run r23), its views with their checks
-and the abstract's pins equal to release 1.2's, the rebuild of releases
-1.0 to 1.2 to their recorded DEF hashes, and `make signoff` from a clean
-checkout with the release bars, which gave `SIGNOFF PASS` with 29 checks
-and 111.0 mW on the window (run r26).
+with the testbench passing on it, coverage and mutants at `--seed 4`, the
+clock gating testbench, equivalence of release 2.0's netlists with its RTL,
+the ready mend with its test in the `mixed` run, a layout inside release
+1.2's outline with its pins that meets every reserved-track case (run r28),
+its views with their checks and the abstract's pins equal to release 1.2's,
+the rebuild of releases 1.0 to 1.2 to their recorded DEF hashes, and the
+whole sign-off with the release bars, whose checks that ended all passed,
+with 108.5 mW on the window (run r29).
 
-Open: nothing stands in `signoff/pending`. The weaknesses below are known
-and not closed.
+Open: nothing stands in `signoff/pending`. The release run from a clean
+checkout (`make signoff`) was not repeated for the layout with the ready
+mend; run r29 ran the same sign-off in the working checkout. The weaknesses
+below are known and not closed.
 
 Release 1.2, signed off by run r21, closed this: no request port accepts
 a transfer while its logic is in reset, whatever the width of the `rst_n`
@@ -81,7 +89,8 @@ Weaknesses found and not closed:
   mostly idle. Release 1.2's drop on the traffic window is 1.08% (7.53 mV),
   no higher than on the whole run, since the macros set it (run r22).
 - The fourth draw of mutants (`--seed 4`) on release 2.0 leaves four
-  survivors of the locked testbench, none in the gating. The outcome
+  survivors of the testbench, none in the gating, the same four with the
+  ready check added (run r29). The outcome
   testbench (`make outcome`, in CI) catches two of them: `parity_error`
   stuck at 1 in the flip logic of the ECC decoder of level 4 banks 3 and 5,
   which a table read of an entry with two data bits flipped shows as a
@@ -107,11 +116,24 @@ Weaknesses found and not closed:
   45 ps limit, in the largest gate there is, so the margin on those 30
   pins is under 2 ps.
 - The clock coupling repair moves the SRAM chains' upper risers and a few
-  clock nets below M7, and the trunk share is 90.1%, near its limit of 90%
-  (run r23), where release 1.2 had 96.9%.
+  clock nets below M7. The trunk share is 91.6% (run r28), where release
+  1.2 had 96.9%. Closure of the layout rests on where the SRAM chains
+  start: with two chains a level higher than the rest, the layouts of the
+  mended RTL missed setup by up to 64.7 ps and the trunk share by up to
+  1.3 points (run r28).
+- The ready check at the end of the `mixed` run covers one pattern: ports
+  held by full reorder buffers that meet only in one level-4 bank, at
+  `BANKS` = 6, with each port's results about four cycles apart. The
+  level-0 queue side of the ready rule cannot be seen at the ports and is
+  not checked, and the other runs check only that `req_ready` is 0 with 32
+  lookups outstanding.
+- The sign-off bench's `workload` run measures 3400 lookups per 1000
+  cycles, and the project's own build of the same run (`tb/run_bench.sh`)
+  3387, with the same window. The cause of the difference was not looked
+  into.
 - The equivalence tool cannot compare release 2.0 with release 1.2 at the
-  ports, since it compares the SRAMs at their pins; the locked testbench
-  and the clock gating testbench stand in.
+  ports, since it compares the SRAMs at their pins. The testbench and the
+  clock gating testbench stand in.
 
 - The third draw of mutants (`--seed 3`) leaves two survivors in control
   logic: `u_apb.start` inverted as the load condition of `u_cdc.held_op` and
@@ -171,7 +193,7 @@ Sign-off is the installed `signoff` command, configured in
 for release 1.2, `signoff/harare_lpm_eco.toml` for release 1.1 and
 `signoff/harare_lpm.toml` for release 1.0, all with the locked limits in
 `signoff/harare_lpm.limits.toml`. The release 2.0 configuration reads the RTL
-and the locked testbench in `rtl/` and `tb/`, takes power and IR drop on the
+and the testbench in `rtl/` and `tb/`, takes power and IR drop on the
 `workload` run's traffic window (15,444.5 to 18,922.5 ns), sets the goal of
 129.1 mW, and freezes the ports, pins, pin order and outline of release 1.2's
 final DEF. Release 1.2's configuration reads its restored copy in
@@ -212,7 +234,8 @@ It is a new implementation of changed RTL, not an ECO.
   only in cycles with a read or a write. In the layout the gate is the
   macro's leaf clock driver, an LVT `ICGx8DC` against the macro's halo
   beside its clock pin, fed by a channel chain of a mouth buffer and two
-  `BUFx24` repeaters that starts a tree level higher than release 1.2's.
+  `BUFx24` repeaters that starts a tree level higher than release 1.2's,
+  at the depth that most chains reach, on the net there nearest the mouth.
 - **Register groups.** 536 gates replace the hold multiplexers of the lane
   queue spare entries (two gates an entry above 40 bits), the reorder
   buffer's next hop and status by slot, the bypass stages and the level 0
@@ -231,12 +254,23 @@ It is a new implementation of changed RTL, not an ECO.
   copied from `flow/release_1_2_pins.txt` (listed from release 1.2's final
   DEF by `flow/pins_from_def.py`), then release 1.1's clock coupling repair
   and the flow's reserved-track repair once more, with the clock couplings
-  counted twice, in `build/release_2_0` (run r23).
-- **Tests.** The locked testbench of release 1.2 passes unchanged, with
-  coverage and mutants at `--seed 4`. `make gating` runs the clock gating
-  testbench, which checks every gated clock in every cycle against release
-  1.2's load condition and the value loaded, in five runs of the locked
-  testbench, and `make gating-bad` shows it failing on a free-running SRAM
+  counted twice, in `build/release_2_0` (runs r23 and r28).
+- **Ready mend.** Each port counts a freed reorder buffer slot from the
+  result valid register itself, where it counted it from a register of that
+  register, so `req{p}_ready` is 1 again at the edge after a result leaves
+  a full reorder buffer, as the Interface's Requests rule asks, and not an
+  edge later. The level-0 and inter-level credits keep the two-cycle return
+  that the specification states. The `mixed` run ends with all four ports
+  held by full reorder buffers and checks `req_ready` at the edge after
+  every result that frees a slot (491 slots a port). It fails at every such
+  slot with the old port. The block was laid out again for it (run r28),
+  where the SRAM chains now all start at one tree depth, and the sign-off
+  bench measures 3400 lookups per 1000 cycles, where it measured 3393.
+- **Tests.** The testbench of release 1.2, with the ready check added,
+  passes with coverage and mutants at `--seed 4`. `make gating` runs the
+  clock gating testbench, which checks every gated clock in every cycle
+  against release 1.2's load condition and the value loaded, in five runs
+  of the testbench, and `make gating-bad` shows it failing on a free-running SRAM
   clock. `make activity` counts the SRAM duty and every group's enable duty.
   `make power-window-2.0` holds the configuration's power window to the
   run's printed cycles. `make abstract-pins-2.0` compares the abstract's
@@ -247,7 +281,7 @@ It is a new implementation of changed RTL, not an ECO.
 - **Equivalence.** Each netlist of release 2.0 is proved equal to its RTL.
   The equivalence tool cannot compare release 2.0 with release 1.2 at the
   ports, since it compares the SRAMs at their pins, whose clock is gated by
-  design ([tools/README.rst](tools/README.rst)); the locked testbench and the
+  design ([tools/README.rst](tools/README.rst)). The testbench and the
   clock gating testbench stand in.
 
 `make signoff` from a clean checkout of commit `5d397d7`, after `make
@@ -426,7 +460,9 @@ while sharing the machine with a whole sign-off (run r25), and one of
 commit `a5186e7`, which adds the outcome testbench, passed all 17 steps in
 1,648 s (27 minutes) while sharing it with the record run of run r26.
 From an empty `build/`, `make signoff-record` took 68 minutes and `make
-signoff` 86 more, 57 of them the sign-off itself (run r26).
+signoff` 86 more, 57 of them the sign-off itself (run r26). With the ready
+mend, `make layout-2.0` took 33 minutes from the clock tree stage, sharing the
+machine with other builds (run r28).
 Run one whole sign-off at a time: two beside other work ran the machine's
 47 GB out.
 
