@@ -250,10 +250,10 @@ uncertainty, in ps. Area is the standard-cell and macro area reported by the sta
      - 0 router violations
      - 123,450
    * - `r29 <r29_ready_mend_signoff.rst>`_
-     - whole sign-off of the layout with the ready mend in the working checkout (--seed 4), record run then release run: 26 checks passed, routing, drc, record and goals not ended when written, 108.5 mW on the window
+     - whole sign-off of the layout with the ready mend in the working checkout (--seed 4), record run then release run: SIGNOFF PASS, 30 checks, 108.5 mW on the window
      - +44.6
      - 0
      - +12.8 (FF)
      - 0
-     - not ended
+     - 0 beyond stock rules
      - 123,450

@@ -11,9 +11,21 @@ wrote the new figures to ``runs/signoff.csv``::
     figures: bench_lookups_per_kcycle=3400 bench_full_depth_latency_cycles=22 synth_cells=84425 die_area_um2=2.2313e+05 core_area_um2=2.1904e+05 cell_area_um2=20988 wire_length_um=9.4091e+05 power_mw=108.53 period_ns=0.8695 setup_slack_ns=0.044581 hold_slack_ns=0.012763 timed_endpoints=91104 exceptions=7 excepted_endpoints=400 max_delays_ns=0.8695
 
 The release run (``signoff run signoff/harare_lpm_2_0.toml -j 8 --release
---seed 4``) then ran every check on the same build while a CI rehearsal
-shared the machine. When this record was written, 26 checks had passed and
-none had failed, and routing, drc, record and goals were still running.
+--seed 4``) then ran every check on the same build, 120 min, while a CI
+rehearsal shared the machine for an hour of it. Its last lines::
+
+    PASS  frozen       4 of 4 items passed, 1000 s
+    PASS  slack        36 of 36 items passed, 2089 s
+    PASS  power        4 of 4 items passed, 4057 s
+    PASS  ir           2 of 2 items passed, 5162 s
+    PASS  mutants      2 of 2 items passed, 4450 s
+    PASS  routing      6 of 6 items passed, 5963 s
+    PASS  drc          3 of 3 items passed, 7202 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    note: the deck ran on 456 of the die's 2279 windows; --seed draws others
+    note: 193691 markers lie in 13 rules that stock blocks break too, and are not judged
+    SIGNOFF PASS harare_lpm_2_0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Before it, the project's scripts that ``make signoff`` runs were run on the
 same layout, all passing: ``make check-floorplan-2.0``, ``make four-state``,
@@ -71,6 +83,8 @@ Before and after
      - 16.0 ps
      - 21.4 ps
 
-Not run: ``make signoff`` from a clean checkout, and the whole-run power
+The drc check drew the 456 windows of ``--seed 4`` on this layout; the
+extra draws of run r27 were on the first layout. Not run: ``make signoff``
+from a clean checkout, and the whole-run power
 (``signoff/harare_lpm_2_0_whole.toml``), which was stopped to keep the
 machine's memory for the release run.

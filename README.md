@@ -12,16 +12,14 @@ synthesis.
 
 ![Routed layout, 527.04 x 423.36 um](doc/layout.png)
 
-**Status: release 2.0 is not yet signed off again.** Release 2.0 gates the clocks of
+**Status: release 2.0 is signed off.** Release 2.0 gates the clocks of
 the 30 SRAMs and of the register groups that load rarely, with the
 function, outline, pins and reserved tracks of release 1.2. Its ports count
 a freed reorder buffer slot in the cycle in which the result is out, so
 `req{p}_ready` returns at the edge after a result leaves a full reorder
 buffer, and the block was laid out again for that (run r28). The whole
 sign-off of that layout in the working checkout, with the release bars and
-`--seed 4` (run r29), had not ended when this was written: 26 checks had
-passed and none had failed, and routing, drc, record and goals were still
-running. On the `workload`
+`--seed 4`, gave `SIGNOFF PASS` with 30 checks (run r29). On the `workload`
 run's traffic window it draws 108.5 mW against release 1.2's 172.2 mW,
 63.0%, under the goal of three quarters. The whole-run power was not
 measured again on this layout (48.9 mW on the first, run r25). Every reserved-track case is met (run r28). The first layout
@@ -58,7 +56,7 @@ figures come from its sign-off (run r21) and its window power (run r22).
 | Full-depth latency, sustained lookups | <= 25 cycles; >= 3200 | 22 cycles; 3400 | 22; 3393 | r29; r21 |
 | Synthesized cells | about 80,000 | 84,425 (660 clock gates, 21,882 flops) | 93,897 | r29; r21 |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass at `--seed 4`: 99.0% lines, 98.1% branches, 26 of 30 and 20 of 20 | pass at `--seed 3` | r26; r21 |
-| DRC, LVS, whole sign-off | SIGNOFF PASS | LVS pass; DRC and the verdict of the release run not yet seen | SIGNOFF PASS, 29 checks, release bars | r29; r21 |
+| DRC, LVS, whole sign-off | SIGNOFF PASS | DRC pass in the 456 windows of the fourth draw, LVS pass; SIGNOFF PASS, 30 checks, release bars, working checkout | SIGNOFF PASS, 29 checks, release bars | r29; r21 |
 
 ## Closed and open
 
@@ -71,8 +69,8 @@ the ready mend with its test in the `mixed` run, a layout inside release
 1.2's outline with its pins that meets every reserved-track case (run r28),
 its views with their checks and the abstract's pins equal to release 1.2's,
 the rebuild of releases 1.0 to 1.2 to their recorded DEF hashes, and the
-whole sign-off with the release bars, whose checks that ended all passed,
-with 108.5 mW on the window (run r29).
+whole sign-off with the release bars, which gave `SIGNOFF PASS` with 30
+checks and 108.5 mW on the window (run r29).
 
 Open: nothing stands in `signoff/pending`. The release run from a clean
 checkout (`make signoff`) was not repeated for the layout with the ready
@@ -164,10 +162,12 @@ Weaknesses found and not closed:
   another draw (`--seed 2`) in runs r17 and r18, 660 windows between those
   two, and 456 of a third draw (`--seed 3`) in run r21, 264 of them among
   run r18's, so the last two draws cover 648. The first draw's list was
-  lost, so the count over all three is not known. On release 2.0, sign-off
-  drew 456 windows at `--seed 4` (runs r25 and r26) and the drc check alone
-  drew 456 more at each of `--seed 5` to `--seed 8` (run r27), 1,008
-  windows in all; all five draws passed. The others were never checked. The SRAMs are black
+  lost, so the count over all three is not known. On release 2.0's first
+  layout, sign-off drew 456 windows at `--seed 4` (runs r25 and r26) and the
+  drc check alone 456 more at each of `--seed 5` to `--seed 8` (run r27),
+  1,008 windows in all. On the layout with the ready mend only the 456
+  windows of `--seed 4` were drawn (run r29). The others were never
+  checked. The SRAMs are black
   boxes in DRC and LVS, the kit has no LVS deck (metal and vias are traced
   to the cells' pins), the SRAMs' timing views are typical only, and one set
   of RC rules serves SS and FF (notes of runs r15 and r17).
@@ -284,28 +284,32 @@ It is a new implementation of changed RTL, not an ECO.
   design ([tools/README.rst](tools/README.rst)). The testbench and the
   clock gating testbench stand in.
 
-`make signoff` from a clean checkout of commit `5d397d7`, after `make
-signoff-record` on the same build, rebuilt release 2.0 and releases 1.0 to
-1.2, built the views of releases 2.0 and 1.2, ran the project's scripts and
-the whole sign-off of release 2.0 with the release bars and `--seed 4` (run
-r26, 86 minutes after the record run's 68). The release 2.0 final DEF it
-built is byte for byte the one of runs r23 and r25 (SHA-1
-`b480c90024cc7b6a627cb839c8be1326ddbd22de`), and every reserved-track case
-came out as in run r23. The clone had no locked copy of the limits beside
-it, so the lock check stood not applicable there; run alone in the working
-checkout (`--only lock`), it passed. Its last lines:
+The layout with the ready mend was signed off in the working checkout as
+`make signoff-record` and `make signoff` split the work: the record run
+wrote the new figures to `runs/signoff.csv`, and the release run
+(`signoff run signoff/harare_lpm_2_0.toml -j 8 --release --seed 4`, 120
+minutes while a CI rehearsal shared the machine) ran every check (run r29).
+The project's scripts that `make signoff` runs passed on the same layout
+beforehand. The lock check passed beside the locked copy of the limits. Its
+last lines:
 
 ```
-PASS  frozen       4 of 4 items passed, 465 s
-PASS  slack        36 of 36 items passed, 1059 s
-PASS  power        4 of 4 items passed, 1177 s
-PASS  ir           2 of 2 items passed, 1867 s
-PASS  mutants      2 of 2 items passed, 2025 s
-PASS  drc          3 of 3 items passed, 3409 s
+PASS  frozen       4 of 4 items passed, 1000 s
+PASS  slack        36 of 36 items passed, 2089 s
+PASS  power        4 of 4 items passed, 4057 s
+PASS  ir           2 of 2 items passed, 5162 s
+PASS  mutants      2 of 2 items passed, 4450 s
+PASS  routing      6 of 6 items passed, 5963 s
+PASS  drc          3 of 3 items passed, 7202 s
 PASS  goals        4 of 4 items passed, 0 s
 PASS  record       17 of 17 items passed, 0 s
-SIGNOFF PASS harare_lpm_2_0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+SIGNOFF PASS harare_lpm_2_0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 ```
+
+Release 2.0's first layout, without the ready mend, was signed off by `make
+signoff` from a clean checkout of commit `5d397d7` (run r26, SHA-1 of its
+final DEF `b480c90024cc7b6a627cb839c8be1326ddbd22de`). Its RTL, scripts and
+figures stand at commit `9909e4e`.
 
 Releases 1.0 to 1.2 stay buildable: `eco/release_1_2` patches give release
 1.2's RTL back in `build/release_1_2`, and `eco/release_1_0` takes that copy
