@@ -169,15 +169,15 @@ the sustained lookups of the ``workload`` run, where each macro draws about
 a macro, and a bank cannot be busy less at the required throughput. When the
 table is being written and the lookups are idle the block draws less. Release
 1.2's figures are given beside it for comparison. Release 2.0's figures come
-from the whole sign-off of its layout with the ready mend (run r29). The
-whole-run figure is the first layout's (run r25), not measured again.
+from ``make signoff`` on a clean checkout (run r30). The whole-run figure
+is an earlier layout's (run r25), not measured again.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
    * - Item at TT, traffic window of ``workload``
-     - Release 2.0 (run r29)
+     - Release 2.0 (run r30)
      - Release 1.2 (run r22)
    * - Block power at 1.15 GHz
      - 108.5 mW

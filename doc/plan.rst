@@ -1041,7 +1041,7 @@ cut alone is about 80 mW. The SRAM figures rest on a typical-only view and
 are estimates.
 
 Sign-off measured 108.5 mW on the window for release 2.0's layout with the
-ready mend (run r29), 63.0% of release 1.2's: the macros 57.2 mW, the clock
+ready mend (runs r29 and r30), 63.0% of release 1.2's: the macros 57.2 mW, the clock
 network 13.3 mW, sequential cells 17.6 mW and combinational cells 20.4 mW.
 The lane queue spare entries kept 2.5 mW and the reorder buffer slots
 0.6 mW, above the estimate, for the data term above. The static IR drop fell

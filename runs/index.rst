@@ -257,3 +257,11 @@ uncertainty, in ps. Area is the standard-cell and macro area reported by the sta
      - 0
      - 0 beyond stock rules
      - 123,450
+   * - `r30 <r30_clean_signoff.rst>`_
+     - make signoff from a clean checkout of a3ac27b (release 2.0 with the ready mend, --seed 4): SIGNOFF PASS, 30 checks; final DEF equal to run r28's
+     - +44.6
+     - 0
+     - +12.8 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 123,450

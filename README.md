@@ -14,49 +14,44 @@ synthesis.
 
 **Status: release 2.0 is signed off.** Release 2.0 gates the clocks of
 the 30 SRAMs and of the register groups that load rarely, with the
-function, outline, pins and reserved tracks of release 1.2. Its ports count
-a freed reorder buffer slot in the cycle in which the result is out, so
-`req{p}_ready` returns at the edge after a result leaves a full reorder
-buffer, and the block was laid out again for that (run r28). The whole
-sign-off of that layout in the working checkout, with the release bars and
-`--seed 4`, gave `SIGNOFF PASS` with 30 checks (run r29). On the `workload`
-run's traffic window it draws 108.5 mW against release 1.2's 172.2 mW,
-63.0%, under the goal of three quarters. The whole-run power was not
-measured again on this layout (48.9 mW on the first, run r25). Every reserved-track case is met (run r28). The first layout
-of release 2.0, before the ready mend, was signed off from a clean checkout
-in run r26; its scripts and figures stand at commit `9909e4e`. `make
-signoff-1.2` rebuilds and signs release 1.2 off as run r21 did, and `make
-signoff-1.1` and `make signoff-1.0` the earlier releases.
+function, outline, pins and reserved tracks of release 1.2. `make signoff`
+from a clean checkout of commit `a3ac27b` rebuilt it, ran the project's
+scripts and the whole sign-off with the release bars and `--seed 4`, and
+gave `SIGNOFF PASS` with 30 checks (run r30). On the `workload` run's traffic window it
+draws 108.5 mW against release 1.2's 172.2 mW, 63.0%, under the goal of
+three quarters. The whole-run power was not measured on this layout.
+Every reserved-track case is met (run r28). `make signoff-1.2` rebuilds
+and signs release 1.2 off as run r21 did, and `make signoff-1.1` and
+`make signoff-1.0` the earlier releases.
 
 ## Targets and results
 
-Release 2.0 figures come from its layout with the ready mend (`make
-layout-2.0` and `make reserved-coupling-2.0`, run r28) and the whole
-sign-off of that layout in the working checkout (`make signoff-record`'s
-checks and then the release run, run r29). Release 1.2
+Release 2.0 figures come from its layout (`make layout-2.0` and `make
+reserved-coupling-2.0`, run r28) and from `make signoff` run on a clean
+checkout, which rebuilt that layout (run r30). Release 1.2
 figures come from its sign-off (run r21) and its window power (run r22).
 "Flow" figures are the layout flow's own timing on extracted wires.
 
 | Target | Limit | Release 2.0 | Release 1.2 | Runs (2.0; 1.2) |
 | --- | --- | --- | --- | --- |
-| Power at TT, traffic window of `workload` | at most 129.1 mW (three quarters of 1.2) | 108.5 mW: macros 57.2, clock 13.3, sequential 17.6, combinational 20.4 | 172.2 mW: macros 97.8, clock 19.1, sequential 33.8, combinational 21.5 | r29; r22 |
-| Power at TT, whole `workload` run | reported | not measured on this layout; 48.9 mW on the first layout | 152.9 mW | r25; r20, r22 |
-| SRAM duty, window (whole run) | reported | 0.563 (0.131), 1.91 mW a macro in the window | the same duty, every macro clocked: 3.26 mW a macro | `make activity`, r29; r22 |
-| Static IR drop, worst rail, window power | <= 3% | 0.53% (3.7 mV) | 1.08% (7.5 mV) | r29; r22 |
-| Setup at SS, every mode | slack >= 0 | +44.6 ps (sign-off); +25.4 ps (flow) | +18.4 ps (sign-off) | r29, r28; r21 |
-| Hold at FF, every mode | slack >= 0 | +12.8 ps (sign-off); +13.7 ps (flow) | +12.8 ps (sign-off) | r29, r28; r21 |
-| Slew, capacitance, fanout | within limits | pass | pass | r29; r21 |
+| Power at TT, traffic window of `workload` | at most 129.1 mW (three quarters of 1.2) | 108.5 mW: macros 57.2, clock 13.3, sequential 17.6, combinational 20.4 | 172.2 mW: macros 97.8, clock 19.1, sequential 33.8, combinational 21.5 | r30; r22 |
+| Power at TT, whole `workload` run | reported | not measured on this layout; 48.9 mW on an earlier layout of release 2.0 | 152.9 mW | r25; r20, r22 |
+| SRAM duty, window (whole run) | reported | 0.563 (0.131), 1.91 mW a macro in the window | the same duty, every macro clocked: 3.26 mW a macro | `make activity`, r30; r22 |
+| Static IR drop, worst rail, window power | <= 3% | 0.53% (3.7 mV) | 1.08% (7.5 mV) | r30; r22 |
+| Setup at SS, every mode | slack >= 0 | +44.6 ps (sign-off); +25.4 ps (flow) | +18.4 ps (sign-off) | r30, r28; r21 |
+| Hold at FF, every mode | slack >= 0 | +12.8 ps (sign-off); +13.7 ps (flow) | +12.8 ps (sign-off) | r30, r28; r21 |
+| Slew, capacitance, fanout | within limits | pass | pass | r30; r21 |
 | Timing with the top's wires on every reserved M7 track | slews, setup and hold met in every case | met: setup +26.2 ps, hold +10.2 ps with the clock couplings twice, +23.8 ps and +10.7 ps with the crossings twice too, other cases setup +34.7 ps at worst; no pin over its limit | met: setup +2.1 ps, hold +5.8 ps | `make reserved-coupling-2.0` r28; r19 |
-| Outline, ports, pins, pin order, supply pins | release 1.2's | equal: 411 signal pins and the supply pins compared with release 1.2's final DEF and abstract; `frozen` passes | | r28, r29 |
+| Outline, ports, pins, pin order, supply pins | release 1.2's | equal: 411 signal pins and the supply pins compared with release 1.2's final DEF and abstract; `frozen` passes | | r28, r30 |
 | Clock-trunk wire on M6 and M7 | >= 90% | 91.6% | 96.9% | `make layout-2.0` r28; r19 |
 | Block shapes on reserved M7 tracks | 0 | 0 in the routed DEF and the abstract | 0 in the DEF and the abstract | r28; r19 |
 | SLVT cells | <= 25% | 0% | 0% | r28; r19 |
 | Port registers from the mean clock arrival | <= 30 ps | 21.4 ps | 8.4 ps | r28; r19 |
 | Router violations | 0 | 0 | 0 | r28; r21 |
-| Full-depth latency, sustained lookups | <= 25 cycles; >= 3200 | 22 cycles; 3400 | 22; 3393 | r29; r21 |
-| Synthesized cells | about 80,000 | 84,425 (660 clock gates, 21,882 flops) | 93,897 | r29; r21 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass at `--seed 4`: 99.0% lines, 98.1% branches, 26 of 30 and 20 of 20 | pass at `--seed 3` | r26; r21 |
-| DRC, LVS, whole sign-off | SIGNOFF PASS | DRC pass in the 456 windows of the fourth draw, LVS pass; SIGNOFF PASS, 30 checks, release bars, working checkout | SIGNOFF PASS, 29 checks, release bars | r29; r21 |
+| Full-depth latency, sustained lookups | <= 25 cycles; >= 3200 | 22 cycles; 3400 | 22; 3393 | r30; r21 |
+| Synthesized cells | about 80,000 | 84,425 (660 clock gates, 21,882 flops) | 93,897 | r30; r21 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass at `--seed 4`: 99.0% lines, 98.1% branches, 26 of 30 and 20 of 20 | pass at `--seed 3` | r30; r21 |
+| DRC, LVS, whole sign-off | SIGNOFF PASS | DRC pass in the 456 windows of the fourth draw, LVS pass; SIGNOFF PASS, 30 checks, release bars, `make signoff` from a clean checkout | SIGNOFF PASS, 29 checks, release bars | r30; r21 |
 
 ## Closed and open
 
@@ -65,17 +60,14 @@ window (run r22), the power plan and its review (the specification's
 section Power, the design review's rows P1 to P5 and Q1 to Q5), the RTL
 with the testbench passing on it, coverage and mutants at `--seed 4`, the
 clock gating testbench, equivalence of release 2.0's netlists with its RTL,
-the ready mend with its test in the `mixed` run, a layout inside release
+the ready return with its test in the `mixed` run, a layout inside release
 1.2's outline with its pins that meets every reserved-track case (run r28),
 its views with their checks and the abstract's pins equal to release 1.2's,
-the rebuild of releases 1.0 to 1.2 to their recorded DEF hashes, and the
-whole sign-off with the release bars, which gave `SIGNOFF PASS` with 30
-checks and 108.5 mW on the window (run r29).
+the rebuild of releases 1.0 to 1.2 to their recorded DEF hashes, and
+`make signoff` from a clean checkout, which gave `SIGNOFF PASS` with 30
+checks, 108.5 mW on the window and a final DEF equal to run r28's (run r30).
 
-Open: nothing stands in `signoff/pending`. The release run from a clean
-checkout (`make signoff`) was not repeated for the layout with the ready
-mend; run r29 ran the same sign-off in the working checkout. The weaknesses
-below are known and not closed.
+Open: nothing stands in `signoff/pending`. The weaknesses below are known and not closed.
 
 Release 1.2, signed off by run r21, closed this: no request port accepts
 a transfer while its logic is in reset, whatever the width of the `rst_n`
@@ -87,8 +79,7 @@ Weaknesses found and not closed:
   mostly idle. Release 1.2's drop on the traffic window is 1.08% (7.53 mV),
   no higher than on the whole run, since the macros set it (run r22).
 - The fourth draw of mutants (`--seed 4`) on release 2.0 leaves four
-  survivors of the testbench, none in the gating, the same four with the
-  ready check added (run r29). The outcome
+  survivors of the testbench, none in the gating (run r30). The outcome
   testbench (`make outcome`, in CI) catches two of them: `parity_error`
   stuck at 1 in the flip logic of the ECC decoder of level 4 banks 3 and 5,
   which a table read of an entry with two data bits flipped shows as a
@@ -116,8 +107,8 @@ Weaknesses found and not closed:
 - The clock coupling repair moves the SRAM chains' upper risers and a few
   clock nets below M7. The trunk share is 91.6% (run r28), where release
   1.2 had 96.9%. Closure of the layout rests on where the SRAM chains
-  start: with two chains a level higher than the rest, the layouts of the
-  mended RTL missed setup by up to 64.7 ps and the trunk share by up to
+  start: with two chains a level higher than the rest, the layouts of this
+  RTL missed setup by up to 64.7 ps and the trunk share by up to
   1.3 points (run r28).
 - The ready check at the end of the `mixed` run covers one pattern: ports
   held by full reorder buffers that meet only in one level-4 bank, at
@@ -165,9 +156,8 @@ Weaknesses found and not closed:
   lost, so the count over all three is not known. On release 2.0's first
   layout, sign-off drew 456 windows at `--seed 4` (runs r25 and r26) and the
   drc check alone 456 more at each of `--seed 5` to `--seed 8` (run r27),
-  1,008 windows in all. On the layout with the ready mend only the 456
-  windows of `--seed 4` were drawn (run r29). The others were never
-  checked. The SRAMs are black
+  1,008 windows in all. On the present layout only the 456 windows of
+  `--seed 4` were drawn (run r30). The others were never checked. The SRAMs are black
   boxes in DRC and LVS, the kit has no LVS deck (metal and vias are traced
   to the cells' pins), the SRAMs' timing views are typical only, and one set
   of RC rules serves SS and FF (notes of runs r15 and r17).
@@ -255,17 +245,14 @@ It is a new implementation of changed RTL, not an ECO.
   DEF by `flow/pins_from_def.py`), then release 1.1's clock coupling repair
   and the flow's reserved-track repair once more, with the clock couplings
   counted twice, in `build/release_2_0` (runs r23 and r28).
-- **Ready mend.** Each port counts a freed reorder buffer slot from the
-  result valid register itself, where it counted it from a register of that
-  register, so `req{p}_ready` is 1 again at the edge after a result leaves
-  a full reorder buffer, as the Interface's Requests rule asks, and not an
-  edge later. The level-0 and inter-level credits keep the two-cycle return
-  that the specification states. The `mixed` run ends with all four ports
+- **Ready return.** Each port counts a freed reorder buffer slot from the
+  result valid register, so `req{p}_ready` is 1 again at the edge after a
+  result leaves a full reorder buffer, as the Interface's Requests rule
+  asks. The level-0 and inter-level credits return two cycles after use,
+  as the specification states. The `mixed` run ends with all four ports
   held by full reorder buffers and checks `req_ready` at the edge after
-  every result that frees a slot (491 slots a port). It fails at every such
-  slot with the old port. The block was laid out again for it (run r28),
-  where the SRAM chains now all start at one tree depth, and the sign-off
-  bench measures 3400 lookups per 1000 cycles, where it measured 3393.
+  every result that frees a slot (491 slots a port). The sign-off bench
+  measures 3400 lookups per 1000 cycles.
 - **Tests.** The testbench of release 1.2, with the ready check added,
   passes with coverage and mutants at `--seed 4`. `make gating` runs the
   clock gating testbench, which checks every gated clock in every cycle
@@ -284,32 +271,34 @@ It is a new implementation of changed RTL, not an ECO.
   design ([tools/README.rst](tools/README.rst)). The testbench and the
   clock gating testbench stand in.
 
-The layout with the ready mend was signed off in the working checkout as
-`make signoff-record` and `make signoff` split the work: the record run
-wrote the new figures to `runs/signoff.csv`, and the release run
-(`signoff run signoff/harare_lpm_2_0.toml -j 8 --release --seed 4`, 120
-minutes while a CI rehearsal shared the machine) ran every check (run r29).
-The project's scripts that `make signoff` runs passed on the same layout
-beforehand. The lock check passed beside the locked copy of the limits. Its
-last lines:
+`make signoff` ran on a clean clone of commit `a3ac27b` with `build/`
+empty and an empty `HOME` (run r30, 4 h 49 min, 2 h 4 min of it the sign-off). It rebuilt release 2.0's
+layout, whose final DEF has the SHA-1 `b7733abe813186406e52335247ae4a2c609a7aca`, the same as
+the layout of run r28, and
+releases 1.0 to 1.2 to their recorded hashes, ran the project's scripts and
+then `signoff run signoff/harare_lpm_2_0.toml -j 8 --release --seed 4`. It
+compared with the figures in `runs/signoff.csv`, which a record run
+with `make signoff-record`'s checks wrote on the same layout in the working
+checkout (run r29). Its last lines:
 
 ```
-PASS  frozen       4 of 4 items passed, 1000 s
-PASS  slack        36 of 36 items passed, 2089 s
-PASS  power        4 of 4 items passed, 4057 s
-PASS  ir           2 of 2 items passed, 5162 s
-PASS  mutants      2 of 2 items passed, 4450 s
-PASS  routing      6 of 6 items passed, 5963 s
-PASS  drc          3 of 3 items passed, 7202 s
+PASS  frozen       4 of 4 items passed, 845 s
+PASS  mutants      2 of 2 items passed, 994 s
+PASS  lvs          7 of 7 items passed, 1512 s
+PASS  slack        36 of 36 items passed, 2344 s
+PASS  power        4 of 4 items passed, 3124 s
+PASS  ir           2 of 2 items passed, 4668 s
+PASS  routing      6 of 6 items passed, 6415 s
+PASS  drc          3 of 3 items passed, 7452 s
 PASS  goals        4 of 4 items passed, 0 s
 PASS  record       17 of 17 items passed, 0 s
 SIGNOFF PASS harare_lpm_2_0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 ```
 
-Release 2.0's first layout, without the ready mend, was signed off by `make
-signoff` from a clean checkout of commit `5d397d7` (run r26, SHA-1 of its
-final DEF `b480c90024cc7b6a627cb839c8be1326ddbd22de`). Its RTL, scripts and
-figures stand at commit `9909e4e`.
+The lock check ran beside the locked copy of the limits and passed. The
+project's scripts that it ran all passed: the floorplan, four-state,
+synchroniser delay, clock gating, activity, power window, scan shift,
+reserved-track, views and abstract pin checks, and the release hashes.
 
 Releases 1.0 to 1.2 stay buildable: `eco/release_1_2` patches give release
 1.2's RTL back in `build/release_1_2`, and `eco/release_1_0` takes that copy
@@ -463,10 +452,9 @@ all 16 steps in 1,751 s (29 minutes) in a clean clone with an empty `HOME`
 while sharing the machine with a whole sign-off (run r25), and one of
 commit `a5186e7`, which adds the outcome testbench, passed all 17 steps in
 1,648 s (27 minutes) while sharing it with the record run of run r26.
-From an empty `build/`, `make signoff-record` took 68 minutes and `make
-signoff` 86 more, 57 of them the sign-off itself (run r26). With the ready
-mend, `make layout-2.0` took 33 minutes from the clock tree stage, sharing the
-machine with other builds (run r28).
+From an empty `build/`, alone on the machine, `make signoff` took 4 h 49 min:
+2 h 45 min to build releases 2.0 and 1.0 to 1.2 with their views and run the
+project's scripts, and 2 h 4 min for the sign-off itself (run r30).
 Run one whole sign-off at a time: two beside other work ran the machine's
 47 GB out.
 
